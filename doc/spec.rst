@@ -1,0 +1,595 @@
+.. ===========================================================================
+.. spec.rst  htd specification, floorplan and clocking
+.. ===========================================================================
+
+=========================
+htd block: specification
+=========================
+
+1 Design
+========
+
+The htd block scores every pixel of a pushbroom hyperspectral sensor against
+16 spectral filters and sends the 16 scores downstream. It sits in a
+small-satellite payload processor between the calibration block and the
+downlink formatter. Filters 0 to 7 are constrained energy minimization (CEM)
+weight vectors for target signatures 0 to 7. Filters 8 to 15 are orthogonal
+subspace projection (OSP) filters for target signatures 8 to 15, each
+annihilating the m loaded background signatures (m from 0 to 8). The method
+follows "Multiparadigm Space Processing for Hyperspectral Imaging", sections 3
+and 5.
+
+A pixel has 60 signed 16-bit band samples. A strip is 1 to 64 lines of 2 to
+1,024 pixels. For each strip k the block does four things.
+
+1. It accumulates the autocorrelation sum R(k), the sum of x xᵀ over the
+   strip's pixels, exactly in 48-bit integers.
+2. It scores every pixel of strip k with filter set F(k-2).
+3. At the strip's end it converts R(k) to FP32 and moves it into the
+   inversion memories, clearing the accumulators.
+4. It forms F(k) within 400,000 cycles of the strip's last pixel, and writes
+   it into the free coefficient bank once scoring has begun strip k+1.
+
+The ports, packets and registers are given in the interface document
+(doc/interface.rst). This document gives the numbers, the units and the
+physical plan.
+
+1.1 Main figures
+----------------
+
+The main figures of the block are listed below, with the section that derives
+each.
+
+================================ ===================== =========
+Figure                           Value                 Section
+================================ ===================== =========
+Core clock                       120 MHz (8.333 ns)    6
+Pixel period, sustained          480 cycles (520 max)  9
+Filter update, strip end to live 276,460 cycles (max)  9
+Correlation lanes (LANES)        4                     5.2
+Macros                           15, 1.68 mm²          5
+Planned standard cells           31,000                5
+Core                             2,620 × 1,750 µm      8
+Static IR limit at virus power   1.6% of 1.08 V        8.4
+================================ ===================== =========
+
+2 Operation
+===========
+
+After a core reset the block clears its correlation memories (512 cycles),
+empties the library and starts scoring in the no-set state. The host then
+loads the target and background signatures and BG_COUNT, sets LINE_LEN and
+STRIP_LINES, and streams pixels. Each strip's R is drained into the inversion
+unit at the strip's end. The inversion unit forms the set and writes it into
+the free coefficient bank pair. Scoring changes to set k at the first pixel of
+strip k+2 and waits there until set k is written or reported failed, so the
+pairing of sets and strips never depends on timing.
+
+CEM weights w = R⁻¹d / (dᵀR⁻¹d) do not depend on the scale of R, so the sum is
+never divided by the pixel count. OSP filters q = P⊥d / (dᵀP⊥d), with
+P⊥ = I − U(UᵀU)⁻¹Uᵀ, do not depend on R. They are formed only when the library
+version has changed since they were last formed (and always at the first set
+after a reset), and are kept, quantized, in spare words of the library memory.
+Both kinds score their own target signature as 1.0.
+
+3 Numerics
+==========
+
+Every operation below is defined exactly. The reference model (``model/``)
+and the RTL follow the same operations in the same order, so that every
+score, coefficient and flag matches bit for bit.
+
+3.1 Integer formats
+-------------------
+
+============================ ==============================================
+Quantity                     Format
+============================ ==============================================
+Band sample, signature       signed 16-bit
+Autocorrelation entry R(i,j) signed 48-bit, exact (64 × 1,024 pixels of
+                             products below 2³⁰ stay below 2⁴⁶)
+Coefficient                  signed 16-bit, with a 6-bit filter exponent E
+Score accumulator            signed 38-bit (60 products below 2³⁰)
+Score                        signed Q2.13, 16-bit
+============================ ==============================================
+
+Malformed and padding pixels count as all-zero samples. The correlation sum
+is R(i,j) = Σ x_i x_j over the strip's pixels for i ≤ j.
+
+3.2 Floating point
+------------------
+
+The inversion unit has one primitive operation, fma(a, b, c), the value
+a × b + c computed exactly and rounded once. All values are IEEE 754 binary32,
+with these rules.
+
+- An input whose exponent field is 0 is zero, whatever its fraction and
+  sign.
+- Infinities and NaNs as inputs follow IEEE 754. Every NaN result is
+  0x7FC00000.
+- The exact result is rounded to a 24-bit significand, to nearest with ties to
+  even, as if the exponent were unbounded. A rounded magnitude below 2⁻¹²⁶
+  becomes +0, and one of 2¹²⁸ or more becomes an infinity of the result's
+  sign.
+- Every zero result is +0, including an exact zero and a flushed one.
+
+A product is written fma(a, b, +0), and −x is x with its sign bit inverted.
+Magnitudes are compared as the unsigned 31-bit value of bits 30:0, so that an
+infinity exceeds every finite value and a NaN exceeds an infinity.
+
+An int48 or int16 value is converted to binary32 by rounding to nearest with
+ties to even. Zero becomes +0.
+
+The reciprocal recip(d) of a value d with biased exponent e_d and fraction
+bits f starts from a seed x₀. Its sign is that of d, its biased exponent is
+253 − e_d, and its 24-bit significand is ⌊2³¹ / (129 + 2i)⌋, where i is
+f[22:17], the top six fraction bits. When e_d is 253 or more, x₀ is +0. Two
+Newton-Raphson steps follow, each being e = fma(−d, x, 1.0) and then
+x = fma(x, e, x). The result is the last x.
+
+3.3 Gauss-Jordan inversion
+--------------------------
+
+The same procedure inverts the 60 × 60 matrix A (the converted R) and, for
+OSP, the m × m background Gram matrix G. It is in-place Gauss-Jordan with
+diagonal pivoting, which suits symmetric positive semidefinite matrices. A
+pivot exchanges no rows, so a band that is lost removes only its own row and
+column.
+
+For an n × n matrix A, the threshold is t = D × 2⁻²⁰, where D is the largest
+magnitude on A's diagonal before any step. t is formed by subtracting 20 from
+D's biased exponent, and is +0 when that exponent is 20 or less. Every band
+starts unpivoted, and n steps follow.
+
+1. The pivot p is the unpivoted band whose diagonal A(p,p) has the largest
+   magnitude, the lowest index winning a tie.
+2. If the magnitude of A(p,p) is at most t, every unpivoted band is lost, and
+   the procedure ends.
+3. r = recip(A(p,p)).
+4. The pivot row is P(j) = fma(A(p,j), r, +0) for j ≠ p, and the
+   multipliers are F(i) = A(i,p) for i ≠ p, both from A before this step.
+5. For i ≠ p and j ≠ p: A(i,j) = fma(−F(i), P(j), A(i,j)).
+6. A(p,j) = P(j) for j ≠ p, A(i,p) = fma(−F(i), r, +0) for i ≠ p, and
+   A(p,p) = r. Band p is pivoted.
+
+Afterwards every entry in the row or column of a lost band is read as +0.
+When every band is lost the inversion has failed. A failed CEM inversion
+leaves no set, and the notice reports it. A failed Gram inversion is not an
+error, since the backgrounds are then all zero and P⊥ = I.
+
+3.4 CEM filters
+---------------
+
+For each target t from 0 to 7, with d(j) the conversion of signature t's
+sample j (an empty slot reads as zero), the steps are these, with loops over
+i and j from 0 to 59 in rising order.
+
+1. u(i) = +0, then u(i) = fma(A(i,j), d(j), u(i)) for each j.
+2. s = +0, then s = fma(d(i), u(i), s) for each i.
+3. If s is not a positive normal number (sign 1, or exponent field 0 or
+   255), filter t is zero and flagged.
+4. Otherwise w(i) = fma(u(i), recip(s), +0), quantized as in 3.6.
+
+3.5 OSP filters
+---------------
+
+With m = BG_COUNT and background a (0 to m−1) held in slot 16+a as b_a, the
+steps are these, with every loop in rising order.
+
+1. G(a,c) = +0, then G(a,c) = fma(b_a(i), b_c(i), G(a,c)) for i from 0 to 59,
+   for a ≤ c, and G(c,a) = G(a,c).
+2. G is inverted as in 3.3 with n = m. With m = 0 the remaining steps use
+   no background.
+3. For each target t from 8 to 15 with signature d:
+
+   a. v(a) = +0, then v(a) = fma(b_a(i), d(i), v(a)) for each i.
+   b. y(a) = +0, then y(a) = fma(G(a,c), v(c), y(a)) for each c.
+   c. p(i) = d(i), then p(i) = fma(−b_a(i), y(a), p(i)) for each a.
+   d. n = +0, then n = fma(d(i), p(i), n) for each i.
+   e. If n is not a positive normal number, filter t is zero and flagged.
+      Otherwise q(i) = fma(p(i), recip(n), +0), quantized as in 3.6.
+
+3.6 Quantization
+----------------
+
+A filter vector w of 60 values is quantized to 16-bit coefficients c(i) and
+one exponent E, with w(i) ≈ c(i) × 2⁻ᴱ.
+
+1. M is the largest magnitude among the w(i). If M is zero, infinite or NaN,
+   the filter is zero and flagged.
+2. E = 141 − e_M, with e_M the biased exponent of M, so that M × 2ᴱ lies in
+   [2¹⁴, 2¹⁵).
+3. If M × 2ᴱ rounded to an integer, half away from zero, is 32,768, then E is
+   reduced by one.
+4. If E is below 0, the filter is zero and flagged. If E is above 63, E is 63.
+5. c(i) is w(i) × 2ᴱ rounded to an integer, half away from zero.
+
+A filter that is zero and flagged has every c(i) = 0 and E = 0.
+
+3.7 Scores
+----------
+
+A filter's accumulator is a = Σ x(b) c(b) over the 60 bands, exact. The score
+is ⌊a × 2¹³⁻ᴱ + 1/2⌋, saturated to [−32,768, 32,767]. With E of 13 or more
+this is an arithmetic right shift by E − 13 after adding half of the last
+place. A pixel scored with no set gives 0 for every filter.
+
+4 Filter-set sequence
+=====================
+
+The inversion unit handles one strip at a time, in this order.
+
+1. It takes the drain of R(k), 1,830 values, and mirrors them into A.
+2. It inverts A (3.3).
+3. Unless every band is lost, it asks the library to hold loads, forms the 8
+   CEM filters (3.4), and records the library version.
+4. If the library version differs from that of the stored OSP filters, or no
+   OSP filters have been formed since reset, it forms the 8 OSP filters
+   (3.5) and stores their coefficients in LIB and their exponents and flags
+   in registers. If the library was not yet held in step 3 (a failed
+   inversion), it is held here.
+5. It releases the library and waits until scoring has begun strip k+1.
+6. It writes the CEM coefficients and exponents into the free bank of lane 0,
+   copies the stored OSP filters into the free bank of lane 1 (holding the
+   library for the copy), and commits set k. A failed inversion commits set k
+   as failed and writes nothing.
+7. It sends the notice of set k and takes the next drain.
+
+The drain of R(k+1) waits while the unit is busy with set k, then correlation
+waits, then the input. Scoring never waits on correlation, so the wait in
+step 5 always ends.
+
+5 Units
+=======
+
+Each unit is one module, or a small set, with the prefix ``htd_``. The table
+gives each unit's macros and its estimated cells after synthesis, before scan
+and repair buffers. The sum is about 30,000 cells. Scan, the clock tree, tie
+cells and hold repair add more. The figures are corrected from the first
+synthesis in the run records.
+
+=========== =========================== ==================== ======
+Unit        Modules                     Macros               Cells
+=========== =========================== ==================== ======
+Ingest      ``htd_ingest``              STAGE                1,500
+Correlation ``htd_corr``,               CORR0 to CORR3       11,000
+            ``htd_corr_lane``
+Inversion   ``htd_inv``, ``htd_fma``    INV0 to INV3, PIVOT  8,500
+Library     ``htd_library``             LIB                  400
+Scoring     ``htd_score``               COEF0 to COEF3       3,000
+Egress      ``htd_egress``              none                 800
+Registers   ``htd_regs``                none                 1,200
+Memory BIST ``htd_mbist``               none                 3,000
+TAP         ``htd_tap``                 none                 400
+Wrappers    ``htd_sram_*``,             all                  100
+            ``htd_clock_gate``,
+            ``htd_sync``,
+            ``htd_reset_sync``
+=========== =========================== ==================== ======
+
+5.1 Ingest
+----------
+
+Ingest decodes input packets, stages pixels in STAGE, passes register
+accesses to the registers and signature samples to the library, and applies
+LINE_LEN and STRIP_LINES at each strip start. STAGE holds four pair slots of
+64 words. Word j of slot s (address 64s + j) holds band j of the pair's first
+pixel in bits 15:0 and of its second pixel in bits 31:16, written as masked
+half-words through port A, one sample a cycle, so a pixel takes 60 cycles of
+port A. A slot becomes full when both its pixels are staged, and is freed
+when correlation and scoring have both released it. Port B is the only read
+port. Correlation has priority on it, and a read returns its word two cycles
+after the grant.
+
+Each slot carries a tag, which ingest fills and the consumers read. Because
+only ingest applies the size registers, in input order, every unit agrees on
+every strip boundary.
+
+========== ===========================================================
+Tag field  Meaning
+========== ===========================================================
+first      the pair holds the strip's first pixel
+last       the pair holds the strip's last pixel
+strip      strip number, 8 bits
+zero_a/b   the first or second pixel is malformed or padding; its samples
+           are read as zero
+pad_a/b    the first or second pixel is padding
+========== ===========================================================
+
+5.2 Correlation
+---------------
+
+Each lane has one 16 × 16 signed multiplier and one 48-bit adder, and owns one
+512 × 64 accumulator memory. Lane l owns rows i with i mod 4 = l, so the lanes
+hold 480, 465, 450 and 435 entries. The entry (i, j), i ≤ j, of lane l is at
+address Σ_{j'<j} c_l(j') + (i − l)/4, where c_l(j) is the number of rows
+i ≤ j with i mod 4 = l.
+
+For each column j, the word {b_j, a_j} of the pair's slot is read once and
+broadcast. Each lane keeps the row samples it needs in a 15-entry register
+file loaded from that broadcast, and updates each of its entries of column j
+as acc += a_i a_j + b_i b_j, with one read and one write of the macro and two
+uses of the multiplier. All lanes step through column j together in
+2 × ⌈(j+1)/4⌉ cycles, so a pair takes 960 cycles, 480 a pixel.
+
+At the strip's end the drain reads every entry, writes zero, converts the
+value to binary32 (3.2) and sends one value with its row and column a cycle to
+the inversion unit. After a core reset or an MBIST run the initialization
+pass writes zero to all 512 words of each lane's macro, in 512 cycles, while
+``in_ready`` stays low.
+
+5.3 Inversion
+-------------
+
+One pipelined binary32 FMA runs every operation of section 3 in the order
+given there. A is kept row-interleaved in INV0 to INV3 (row r in bank r mod 4,
+two values a word, words 30 × ⌊r/4⌋ to 30 × ⌊r/4⌋ + 29). The CEM vectors u(i)
+use the free words 450 to 511 of the banks (240 of 248 words). PIVOT holds the
+pivot row and the multipliers of the current step. The pivot search follows
+the diagonal writes of the previous step, since a pivot cannot be chosen
+before its column is updated. The CEM dot products of the 8 targets are
+interleaved to cover the FMA's latency.
+
+5.4 Library
+-----------
+
+LIB holds signature s (0 to 23) in words 15s to 15s + 14, four samples a
+word, sample n in bits 16(n mod 4) + 15 to 16(n mod 4) of word 15s + ⌊n/4⌋.
+The stored OSP filters take words 360 to 479, filter 8 + f in words
+360 + 15f onward, in the same layout. A slot is marked empty by its first
+sample write and full when its load completes, and an empty slot reads as
+zero. The library holds loads for the inversion unit only between two loads.
+
+5.5 Scoring
+-----------
+
+Lane 0 applies filters 0 to 7 and lane 1 filters 8 to 15. For each band the
+sample is held for eight cycles while a lane reads its eight coefficients,
+one a cycle, from its active bank (filter f, band b at word 60f + b). A pixel
+takes 60 × 8 = 480 cycles. COEF0 (lane 0) and COEF1 (lane 1) form bank
+pair 0, and COEF2 and COEF3 bank pair 1. Each bank pair has 16 exponents and
+the number of the set it holds. The inversion unit writes only the bank pair
+that scoring does not use.
+
+5.6 Egress, registers, MBIST and TAP
+------------------------------------
+
+Egress sends score packets, register replies and notices, choosing at each
+packet boundary a notice first, then a reply, then a score. The register unit
+holds the configuration and error counters and a four-entry reply queue. The
+MBIST controller runs March C- through the macros' BIST ports in four
+groups, and the TAP gives access to it, as the interface document describes.
+
+5.7 Unit connections
+--------------------
+
+Units exchange data over valid/ready pairs. The wrappers of the 15 macros
+stand in the top level, and each unit drives its macros' ports and gives the
+gated clock that they run on.
+
+================ ================== ============================================
+From             To                 Signals
+================ ================== ============================================
+ingest           correlation, score pair available, slot, tag; release
+correlation      ingest             STAGE read request, address; grant, data
+score            ingest             STAGE read request, address; grant, data
+ingest           registers          write (address, data); read (address, tag)
+ingest           library            sample write (slot, band, data), load end
+                                    (slot, complete)
+registers        library            BG_COUNT write
+correlation      inversion          drain (row, column, value, strip, last)
+inversion        library            hold request and grant; LIB port
+inversion        score              coefficient and exponent writes, set commit
+score            inversion          strip being scored
+inversion        egress             notice beats
+score            egress             score beats
+registers        egress             reply beats
+MBIST            all                hold, data-path reset, BIST ports, results
+================ ================== ============================================
+
+6 Clocks, resets and modes
+==========================
+
+The clock names below are the SDC's, and the limits use them.
+
+========= ============ ======================================= ========================
+Clock     Port         Period                                  Domain
+========= ============ ======================================= ========================
+``clk``   ``clk``      8.333 ns (func, mbist), 40 ns (shift)   everything but the TAP
+``tck``   ``jtag_tck`` 80 ns                                   TAP controller, registers
+========= ============ ======================================= ========================
+
+Uncertainty is 250 ps for setup and 50 ps for hold on both clocks in every
+mode, with 5% on-chip variation. ``clk`` and ``tck`` are asynchronous. The
+only crossings are the MBIST start with its group and invert bits (TCK to
+core: the start bit through a two-flop synchronizer, the other bits held
+stable while start is high and captured on the synchronized rise) and the
+MBIST done flag (core to TCK, two-flop synchronizer), which qualifies the
+result bits. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``.
+
+The core domain has two resets from one synchronizer. The core reset clears
+the registers unit, the MBIST controller and the reset of the data path. The
+data-path reset also follows the MBIST controller, which holds it for a run.
+In test mode both are ``rst_n`` itself.
+
+The modes are these.
+
+======== ========= =========== ========= ==========================================
+Mode     ``clk``   test_mode   scan_en   What is timed
+======== ========= =========== ========= ==========================================
+func     8.333 ns  0           0         data path, TAP, crossings
+shift    40 ns     1           1         scan chains at 25 MHz
+mbist    8.333 ns  0           0         macros through their BIST ports, with
+                                         ``A_BIST_EN`` and ``B_BIST_EN`` at 1
+======== ========= =========== ========= ==========================================
+
+Clock gates are instances of ``htd_clock_gate`` around ``sg13g2_slgcp_1``,
+whose test enable is ``scan_en`` or ``test_mode``. Each engine (ingest,
+correlation, inversion, library, scoring, MBIST) has one gate near the clock
+root, whose enable comes from a flip-flop that is set by the data-path reset,
+so that every macro is clocked during MBIST. A gate closes in every waiting
+state, and the ungated logic that watches the wake condition opens it. Each
+macro's clock pins take a short branch right after its engine's gate.
+
+7 Memories
+==========
+
+All 15 macros are IHP SG13G2 kit SRAMs with BIST ports. Each sits behind a
+wrapper that ties ``A_DLY`` and ``B_DLY`` high and captures every ``DOUT`` bit
+in a flip-flop at the pin, so that read data is available two cycles after the
+request.
+
+========= ==================================== =============== ================
+Instance  Kit macro                            Size (µm)       Unit
+========= ==================================== =============== ================
+STAGE     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.8 × 137.0   ingest
+CORR0-3   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.5 × 191.3   correlation
+INV0-3    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.5 × 191.3   inversion
+PIVOT     ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.5 × 64.4    inversion
+LIB       ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.5 × 191.3   library
+COEF0-3   ``RM_IHPSG13_1P_512x16_c2_bm_bist``  236.8 × 191.3   scoring
+========= ==================================== =============== ================
+
+The read clock-to-output at the slow corner is 6.4 to 6.6 ns for the 512-word
+macros. The read path leaves 8.333 − 0.25 − 1.05 × 6.56 = 1.19 ns for the
+capture flop's setup, its wire and the skew between macro and flop, so the
+capture flop has no logic in front of it. The inputs need up to 1.05 ns of
+hold at the slow corner, which the early macro clock branch and delay cells
+cover.
+
+8 Floorplan and power grid
+==========================
+
+8.1 Outline
+-----------
+
+The die is a 3:2 rectangle, wider than tall, with a core sized for 53%
+utilization of standard cells and macros together. With about 0.75 mm² of
+placed cells and 1.68 mm² of macros, 2.43 mm² / 0.53 = 4.58 mm², which a
+2,620 × 1,750 µm core gives. The outline is corrected from the first placed
+cell area and frozen at RTL freeze.
+
+8.2 Macro rows
+--------------
+
+The macros stand in four rows, so that two logic bands are each fed from a
+row above and a row below. All macros are R0 or MX, because the macros' pins
+and power stripes suit no rotation. The rows are listed from north to south.
+
+==== ============================== ============ ============================ ============
+Row  Place                          Orientation  Macros, west to east         Pins face
+==== ============================== ============ ============================ ============
+R1   flush with the north core edge R0           INV0, INV1, INV2             south, band A
+R2   above R3, back to back         MX           INV3, PIVOT, LIB             north, band A
+R3   below R2                       R0           CORR0, CORR1, CORR2          south, band B
+R4   flush with the south core edge MX           STAGE, CORR3, COEF0 to COEF3 north, band B
+==== ============================== ============ ============================ ============
+
+Band A holds the FMA and the inversion sequencer between the six macros that
+they read. Band B holds ingest at its west end beside STAGE and the input
+pins, the correlation lanes under or over their macros, and scoring and
+egress at its east end beside the coefficient banks and the output pins. A
+channel of about 60 µm between STAGE and CORR3 takes the south-edge test and
+TAP pins. R2 and R3 leave two aligned channels of about 100 µm for the buses
+between the bands, about 210 nets (the drain, 45; library loads, 30;
+coefficient writes, 30; register and status, 45; notices, resets, MBIST and
+scan, 60), against about 150 tracks a layer in each channel. Each band is
+about 470 µm tall.
+
+8.3 Power grid
+--------------
+
+Signals route on Metal2 to Metal5. The grid has Metal1 followpins, Metal5
+horizontal straps over the bands and over every macro row (crossing the
+macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes), TopMetal1
+vertical straps and TopMetal2 horizontal straps, with a core ring on TopMetal1
+and TopMetal2. Each supply net has five pins on TopMetal2, three on the north
+edge and two on the south edge, which are the sources of the IR analysis. The
+first grid is uniform. The hot-spot repair stage adds Metal5 straps and
+stacked vias where the virus run's drop exceeds its budget, and spreads clock
+buffers there.
+
+8.4 IR limit
+------------
+
+The specification allows 2% static drop on each rail at 1.25 times the power
+virus's power. Static drop is linear in current, so the limit at the virus's
+own power is 2% / 1.25 = 1.6%, 17.3 mV of 1.08 V. The block is flat, so the
+whole budget is its own.
+
+9 Budgets
+=========
+
+9.1 Pixel period
+----------------
+
+225 lines of 1,024 pixels a second at 120 MHz allow 120 × 10⁶ / 230,400 = 520
+cycles a pixel. The work of one pixel is listed below against that.
+
+============================ ============================================= =======
+Unit                         Work a pixel                                  Cycles
+============================ ============================================= =======
+Correlation, four lanes      1,830 updates a pair, 480 two-cycle slots     480
+                             a lane in lockstep
+Scoring, two lanes           960 multiply-accumulates                      480
+Ingest                       15 beats, 60 half-word writes                 60
+Egress                       9 beats                                       9
+============================ ============================================= =======
+
+The pair takes Σ_{j=0}^{59} 2⌈(j+1)/4⌉ = 960 cycles, so four lanes give 480
+cycles a pixel, 92% of the budget. A fifth lane would not fit the macro rows
+(a fifth 784.5 µm macro has no room in R1 to R4), so LANES is 4.
+
+9.2 Filter update
+-----------------
+
+The inversion budget runs from the last pixel of a strip to the new set
+being written.
+
+=================================================== ===========
+Step                                                Cycles
+=================================================== ===========
+Last pair's updates before the drain                960
+Drain of 1,830 entries, mirrored into INV0 to INV3  2,000
+Gauss-Jordan, 60 steps of 3,600 FMAs and about 150  225,000
+cycles of search and reciprocal latency
+CEM, 8 × (3,600 + 60 + 60) FMAs and quantization    31,000
+OSP, only after a library change                    16,000
+Coefficient and exponent writes                     1,500
+Total, with OSP                                     276,460
+=================================================== ===========
+
+This leaves 123,540 cycles of the 400,000 allowed.
+
+9.3 Port budgets
+----------------
+
+Inputs arrive 3.3 ns after the clock, from the adjacent calibration block,
+which leaves 8.333 − 0.25 − 3.3 = 4.78 ns inside the block. Outputs must leave
+4.2 ns for the formatter across the die, which leaves 3.88 ns. Every input
+therefore lands in a flip-flop and every output leaves one. The TAP ports are
+timed at 30 ns against TCK.
+
+10 Verification
+===============
+
+The reference model is a SystemVerilog package in ``model/`` that predicts
+every output packet. The top-level testbench in ``tb/`` is written from this
+specification and the interface document, reads no internal signal, and has
+the runs below among its twelve at most.
+
+===================== ===================================================== =============================
+Run                   Purpose                                               Figures printed
+===================== ===================================================== =============================
+``+test=sustained``   library loaded, ``in_valid`` and ``out_ready`` high,  ``pixel_cycles``,
+                      full 1,024-pixel lines after short first strips       ``filter_latency_cycles``,
+                                                                            power window
+``+test=virus``       random samples on every band, one-line strips,        power window start and end
+                      window in strip k ≥ 2 while F(k−1) is formed
+``+test=idle``        filters live, no pixels                               idle window start and end
+===================== ===================================================== =============================
+
+In both the virus and sustained runs, strips k−2 and k−1 hold at least 128
+linearly independent pixels, so that the elimination runs at full rank, and
+the virus window lies inside the elimination of R(k−1).

@@ -264,8 +264,8 @@ low since the last core reset, so a core reset never restarts a run.
 
 A run goes through these steps.
 
-1. ``in_ready`` falls at once, and the input packet in flight, if any, is
-   interrupted. The output packet in flight is finished, then ``out_valid``
+1. ``in_ready`` falls within four cycles of the start being seen in the core
+   clock domain, and the input packet in flight, if any, is interrupted. The output packet in flight is finished, then ``out_valid``
    stays low.
 2. The data path is held in reset, which stops every macro access. Two cycles
    later the BIST enables of the selected group rise, and the group runs

@@ -570,6 +570,10 @@ which leaves 8.333 − 0.25 − 3.3 = 4.78 ns inside the block. Outputs must lea
 4.2 ns for the formatter across the die, which leaves 3.88 ns. Every input
 therefore lands in a flip-flop and every output leaves one. The TAP ports are
 timed at 30 ns against TCK.
+The scan ports are given 40% of the clk period each way (16 ns in shift
+mode), which leaves the tester and the chip's pad ring the rest. The
+asynchronous inputs ``rst_n`` and ``jtag_trst_n`` and the MBIST crossings are
+bounded to one core clock period.
 
 10 Verification
 ===============

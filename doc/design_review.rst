@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. design_review.rst  review findings and their fixes
+.. ===========================================================================
+
+==========================
+htd block: design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below gives the failing case, its severity, the fix that
+the specification now carries, and the bench run or flow step that covers it.
+Bench runs are named by their plusargs.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+R1   A 300,000-cycle input gap lets F(5) go live  serious  Sets carry their strip number. Scoring        ``+test=gap``
+     before strip 6, so strip 6 is scored with             changes to set k at the first pixel of
+     F(5); a long output stall lets the                    strip k+2 and waits there; set k is written
+     inversion overwrite the waiting set                   only after scoring has begun strip k+1
+R2   The virus window scores with all-zero        serious  Virus and sustained runs load the library     ``+test=virus``,
+     filters and no library                                and place their windows in strip k ≥ 2,       ``+test=sustained``, power
+                                                           scored with F(k−2) while F(k−1) is formed     ratio script
+R3   OSP with fewer than eight backgrounds meets  serious  BG_COUNT register; G is m × m; m = 0 gives   ``+test=osp``
+     a zero pivot and discards the whole set               q = d; OSP never stops CEM
+R4   A dead band stops every inversion; a 2-pixel serious  Lost-band threshold 2⁻²⁰ × the largest       ``+test=lost``
+     strip passes rounding residues as pivots; an          diagonal; lost rows and columns read as
+     empty target gives s = 0 and NaN                      zero; s that is not positive normal zeroes
+                                                           and flags the filter
+R5   Scores are shifted back to integers and lose serious  Signed Q2.13 scores, rounded and saturated;  ``+test=osp``
+     almost all information                                both filter kinds normalized so that their
+                                                           own target scores 1.0
+R6   Stale or random memory contents after a core serious  Initialization pass clears CORR0 to CORR3;    ``+test=resets``, gate-level
+     reset or at power-up enter R and the                  scoring starts in the no-set state; the       runs from random and all-ones
+     coefficients                                          library is empty after reset                  starts
+R7   MBIST started in traffic raises BIST enables serious  The start holds the data path idle and in     ``+test=tap``
+     under live accesses, leaves zeroed memories           reset before any BIST enable rises; the data
+     in use, and restarts after a core reset               path restarts as after a core reset; the
+                                                           start is taken on an armed edge
+R8   A fifth correlation lane's macro fits in no  serious  LANES = 4                                    floorplan check
+     macro row
+R9   One 60 µm channel between the bands carries  serious  Two aligned 100 µm channels through R2 and   global routing overflow
+     about 270 nets against about 150 tracks               R3; narrower drain and load buses
+m1   The 512-word macros need up to 1.05 ns of    minor    Macro clock pins on an early branch after     timing sign-off, hold
+     input hold at the slow corner                         their engine's gate; delay cells
+m2   Accumulator counts per lane were wrong; the  minor    480, 465, 450 and 435 entries; STAGE slots    ``+test=sustained``
+     two-port STAGE has no collision handling              read only once both pixels are written
+m3   A macro's clock gate must open for every     minor    Each gate opens for every access, MBIST too   ``+test=tap``
+     unit that accesses it
+m4   Rounding can wrap a coefficient to −32,768   minor    Exponent chosen after rounding; a failed      ``+test=osp``, ``+test=lost``
+                                                           inversion sends a notice
+m5   A core reset leaves what the neighbours see  minor    Packets in flight are abandoned; MBIST        ``+test=resets``
+     undefined                                             results are kept until the next run
+==== ============================================ ======== ============================================ ================================
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave the cases below.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+S1   Band 1 is twice band 0. Partial pivoting     serious  Diagonal pivoting with no row exchange, so a  ``+test=lost``
+     exchanges rows, band 1 is lost, and zeroing           lost band removes only its own row and
+     its row and column drops healthy band 0               column
+S2   A signature load between u = R⁻¹d and s      serious  Loads are held only while the inversion      ``+test=lost``
+     mixes two libraries in one set; holding               reads the library; the notice gives the
+     loads for the whole inversion can deadlock            library version used
+S3   MBIST in traffic breaks the output handshake serious  The output packet in flight is finished; the ``+test=tap``
+     and leaves erased filters and matrices in use         whole data path restarts as after a core
+                                                           reset; the rest of the input packet is
+                                                           dropped
+S4   Short first strips leave the virus window    serious  Strips k−2 and k−1 hold at least 128         ``+test=virus``,
+     with rank-2 matrices and hardly any FMA or            linearly independent pixels; the window lies  ``+test=sustained``
+     INV activity                                          in the elimination of R(k−1)
+S5   One dropped pixel packet shifts every later  serious  A malformed pixel keeps its place as zeros;   ``+test=packets``
+     strip boundary                                        a start-of-line bit realigns with padding
+S6   Units apply a size-register write to         serious  Only ingest applies the size registers, in    ``+test=packets``
+     different strips                                      input order; slots carry first and last
+                                                           flags
+==== ============================================ ======== ============================================ ================================

@@ -164,7 +164,10 @@ are signed Q2.13 (1.0 is 8,192). Every pixel, malformed and padding ones
 included, gives exactly one score packet, in input order.
 
 A notice is sent for every set k, written or failed. A failed set reports
-every band lost, and bits 7:0 of its filter flags set.
+every band lost and bits 7:0 of its filter flags set. Bits 15:8 of the flags
+always describe the stored OSP filters, and the library version is that of
+the library the OSP filters were checked against, which for a written set is
+also the one its CEM filters were formed from.
 
 5 Registers
 ===========
@@ -191,13 +194,17 @@ Address Name         Access Reset        Contents
 0x08    PIXELS       RO     0            [31:0] pixels staged, padding included
 ======= ============ ====== ============ ============================================
 
-A write of any value to an error counter clears it. A write with an illegal
+A write of any value to an error counter clears it. A write is checked on its
+whole 32-bit value, so a value with a bit set above its field is illegal. A
+write with an illegal
 value (LINE_LEN odd, below 2 or above 1,024, STRIP_LINES 0 or above 64,
 BG_COUNT above 8), a write to a read-only register other than the counters,
 and a read of an unused address are refused. A refused access adds one to
 ERR_REG, and a refused read is answered with data 0 and the error bit set. A
-BG_COUNT write is a library change. It is held like a signature load and
-advances the library version. After reset STATUS reads 0x00000100.
+write to an unused address is ignored and not counted. BG_COUNT belongs to
+the library. A write to it is a library change, is held like a signature
+load and advances the library version, and BG_COUNT returns to 0 whenever
+the library is emptied. After reset STATUS reads 0x00000100.
 
 6 Requests that meet
 ====================
@@ -273,7 +280,7 @@ A run goes through these steps.
    all-zero and all-one words.
 3. After the last group the BIST enables fall, and two cycles later the data
    path leaves reset. It then behaves as after a core reset (section 8),
-   except that the configuration registers, error counters and pending
+   except that LINE_LEN, STRIP_LINES, the error counters, PIXELS and pending
    register replies are kept, and the rest of an interrupted input packet is
    dropped up to its ``in_last`` beat without being counted.
 

@@ -62,7 +62,11 @@
     "plusargs": [
       "+test=sustained",
       "+test=virus",
-      "+test=idle"
+      "+test=idle",
+      "+test=packets",
+      "+test=library",
+      "+test=resets",
+      "+test=tap"
     ]
   },
   "spec": "doc/spec.rst",

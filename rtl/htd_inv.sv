@@ -1032,41 +1032,71 @@ module htd_inv (
   // Side actions of the operand stage
   logic        column_write;
   logic [63:0] column_word;
-  logic        store_sample;
-  logic [15:0] store_value;
   logic [15:0] quant_value;
-  logic [31:0] quant_input;
   logic [5:0]  quant_exponent;
   logic        quant_zeroed;
   logic [3:0]  op_filter;
+  operand_t    op_early;
 
   assign op_filter    = op.aux_data[9:6];
+  assign op_early     = operand_pipe[2];
   assign column_write = (op.aux == X_COLUMN);
   assign column_word  = pivot[0] ? {inv_rdata[64*{op.aux_data[6], 1'b1} + 32 +: 32],
                                     inv_rdata[64*{op.aux_data[6], 1'b0} + 32 +: 32]}
                                  : {inv_rdata[64*{op.aux_data[6], 1'b1} +: 32],
                                     inv_rdata[64*{op.aux_data[6], 1'b0} +: 32]};
-  assign store_sample = (op.aux == X_STORE);
 
-  always_comb begin
-    quant_input = inv_value;
-    if (store_sample) begin
-      quant_exponent = osp_exponent[6*op.aux_data[6:4] +: 6];
-      quant_zeroed   = osp_zeroed[op.aux_data[6:4]];
+  // Quantization exponent, chosen one stage ahead of the operand stage
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      quant_exponent <= '0;
+      quant_zeroed   <= 1'b0;
+    end else if (op_early.aux == X_STORE) begin
+      quant_exponent <= osp_exponent[6*op_early.aux_data[6:4] +: 6];
+      quant_zeroed   <= osp_zeroed[op_early.aux_data[6:4]];
     end else begin
-      quant_exponent = cem_exponent[6*op_filter[2:0] +: 6];
-      quant_zeroed   = cem_zeroed[op_filter[2:0]];
+      quant_exponent <= cem_exponent[6*op_early.aux_data[8:6] +: 6];
+      quant_zeroed   <= cem_zeroed[op_early.aux_data[8:6]];
     end
   end
 
+  // The coefficient appears two cycles after its value is at the operand stage.
   htd_inv_quant u_quant (
-    .value       (quant_input),
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .value       (inv_value),
     .exponent    (quant_exponent),
     .zeroed      (quant_zeroed),
     .coefficient (quant_value)
   );
 
-  assign store_value = quant_value;
+  // OSP coefficient store, two cycles behind the operand stage
+  typedef struct packed {
+    logic        sample;
+    logic [1:0]  lane;
+    logic [2:0]  filter;
+    logic [3:0]  quad;
+  } store_t;
+
+  store_t      store_pipe [2];
+  logic        store_sample;
+  logic [1:0]  store_lane;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pipe[0] <= '0;
+      store_pipe[1] <= '0;
+    end else begin
+      store_pipe[0].sample <= (op.aux == X_STORE);
+      store_pipe[0].lane   <= op.lane;
+      store_pipe[0].filter <= op.aux_data[6:4];
+      store_pipe[0].quad   <= op.aux_data[3:0];
+      store_pipe[1]        <= store_pipe[0];
+    end
+  end
+
+  assign store_sample = store_pipe[1].sample;
+  assign store_lane   = store_pipe[1].lane;
 
   // A read and a write of one single-port macro in the same cycle would
   // lose one of them. The schedules keep them apart, and this checks it.
@@ -1075,7 +1105,7 @@ module htd_inv (
   assign schedule_clash = (result_inv && !drain_take && !deferred_valid && inv_read[res.bank])
                        || (column_write && (piv_read || result_piv))
                        || (result_piv && piv_read)
-                       || (store_sample && (op.lane == 2'd3) && lib_read);
+                       || (store_sample && (store_lane == 2'd3) && lib_read);
 
   always_ff @(posedge gclk) begin
     if (rst_n) begin
@@ -1163,11 +1193,11 @@ module htd_inv (
         lib_addr_q <= lib_read_addr;
       end
       if (store_sample) begin
-        lib_wdata_q[16*op.lane +: 16] <= store_value;
-        if (op.lane == 2'd3) begin
+        lib_wdata_q[16*store_lane +: 16] <= quant_value;
+        if (store_lane == 2'd3) begin
           lib_en_q   <= 1'b1;
           lib_we_q   <= 1'b1;
-          lib_addr_q <= 9'd360 + signature_word({2'b00, op.aux_data[6:4]}, {op.aux_data[3:0], 2'b00});
+          lib_addr_q <= 9'd360 + signature_word({2'b00, store_pipe[1].filter}, {store_pipe[1].quad, 2'b00});
         end
       end
     end
@@ -1206,64 +1236,88 @@ module htd_inv (
     logic [15:0] data;
   } coef_t;
 
-  coef_t       coef_queue [4];
+  // One entry for every coefficient that can be in flight, so that a
+  // ready consumer takes one every cycle.
+  localparam int CoefDepth = 6;
+
+  coef_t       coef_queue [CoefDepth];
   logic [2:0]  coef_count;
   logic        coef_pop;
   logic        coef_push;
+  coef_t       coef_stage [2];
+  logic [1:0]  coef_stage_valid;
+  logic [1:0]  coef_stage_quant;
   coef_t       coef_entry;
   logic [2:0]  coef_inflight;
   logic [2:0]  coef_slot;
 
   assign coef_pop  = (coef_count != 3'd0) && coef_ready;
-  assign coef_push = (op.aux == X_COEF);
+  assign coef_push = coef_stage_valid[1];
 
   always_comb begin
-    coef_inflight = '0;
+    coef_inflight = {2'd0, coef_stage_valid[0]} + {2'd0, coef_stage_valid[1]};
     for (int k = 1; k <= 3; k++) begin
       coef_inflight = coef_inflight + {2'd0, (operand_pipe[k].aux == X_COEF)};
     end
   end
 
-  assign coef_credit = ({1'b0, coef_count} + {1'b0, coef_inflight} - {3'd0, coef_pop}) < 4'd4;
+  assign coef_credit = ({1'b0, coef_count} + {1'b0, coef_inflight} - {3'd0, coef_pop}) < 4'(CoefDepth);
   assign coef_slot   = coef_count - {2'd0, coef_pop};
 
+  // Entry stages, waiting two cycles for the quantizer
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_stage[0]    <= '0;
+      coef_stage[1]    <= '0;
+      coef_stage_valid <= '0;
+      coef_stage_quant <= '0;
+    end else begin
+      coef_stage_valid[0]  <= (op.aux == X_COEF);
+      coef_stage_quant[0]  <= (op.aux_data[11:10] == 2'd0) && !op_filter[3];
+      coef_stage[0].op     <= op.aux_data[11:10];
+      coef_stage[0].filter <= op_filter;
+      coef_stage[0].band   <= op.aux_data[5:0];
+      case (op.aux_data[11:10])
+        2'd0: begin
+          coef_stage[0].data <= lib_sample;
+        end
+        2'd1: begin
+          if (op_filter[3]) begin
+            coef_stage[0].data <= {10'd0, osp_exponent[6*op_filter[2:0] +: 6]};
+          end else begin
+            coef_stage[0].data <= {10'd0, cem_exponent[6*op_filter[2:0] +: 6]};
+          end
+        end
+        default: coef_stage[0].data <= {7'd0, !failed, strip};
+      endcase
+
+      coef_stage_valid[1] <= coef_stage_valid[0];
+      coef_stage_quant[1] <= coef_stage_quant[0];
+      coef_stage[1]       <= coef_stage[0];
+    end
+  end
+
   always_comb begin
-    coef_entry.op     = op.aux_data[11:10];
-    coef_entry.filter = op_filter;
-    coef_entry.band   = op.aux_data[5:0];
-    case (op.aux_data[11:10])
-      2'd0: begin
-        if (op_filter[3]) begin
-          coef_entry.data = lib_sample;
-        end else begin
-          coef_entry.data = quant_value;
-        end
-      end
-      2'd1: begin
-        if (op_filter[3]) begin
-          coef_entry.data = {10'd0, osp_exponent[6*op_filter[2:0] +: 6]};
-        end else begin
-          coef_entry.data = {10'd0, cem_exponent[6*op_filter[2:0] +: 6]};
-        end
-      end
-      default: coef_entry.data = {7'd0, !failed, strip};
-    endcase
+    coef_entry = coef_stage[1];
+    if (coef_stage_quant[1]) begin
+      coef_entry.data = quant_value;
+    end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < CoefDepth; k++) begin
         coef_queue[k] <= '0;
       end
       coef_count <= '0;
     end else begin
       if (coef_pop) begin
-        for (int k = 0; k < 3; k++) begin
+        for (int k = 0; k < CoefDepth - 1; k++) begin
           coef_queue[k] <= coef_queue[k+1];
         end
       end
       if (coef_push) begin
-        coef_queue[coef_slot[1:0]] <= coef_entry;
+        coef_queue[coef_slot] <= coef_entry;
       end
       coef_count <= coef_count - {2'd0, coef_pop} + {2'd0, coef_push};
     end

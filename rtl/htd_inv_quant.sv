@@ -1,19 +1,24 @@
 // ===========================================================================
-// htd_inv_quant.sv  filter value to 16-bit coefficient
+// htd_inv_quant.sv  filter value to 16-bit coefficient, two stages
 // ===========================================================================
 
 module htd_inv_quant (
+  input  logic        clk,
+  input  logic        rst_n,
   input  logic [31:0] value,
   input  logic [5:0]  exponent,
   input  logic        zeroed,
   output logic [15:0] coefficient
 );
 
+  // =========================================================================
+  // Alignment
+  // =========================================================================
+
   logic [7:0]  value_exp;
   logic [23:0] significand;
   logic signed [9:0] shift;
   logic [23:0] halves;
-  logic [15:0] magnitude;
 
   assign value_exp   = value[30:23];
   assign significand = {1'b1, value[22:0]};
@@ -33,15 +38,41 @@ module htd_inv_quant (
     end
   end
 
-  assign magnitude = 16'((halves + 24'd1) >> 1);
+  // Only the low 17 bits of halves reach the 16-bit result, so only they
+  // are registered. The wrap of an all-ones value to zero is kept.
+  logic [16:0] halves_q;
+  logic        negative_q;
+  logic        zero_q;
 
-  always_comb begin
-    if (zeroed || (value_exp == 8'd0)) begin
-      coefficient = 16'd0;
-    end else if (value[31]) begin
-      coefficient = 16'(-magnitude);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halves_q   <= '0;
+      negative_q <= 1'b0;
+      zero_q     <= 1'b1;
     end else begin
-      coefficient = magnitude;
+      halves_q   <= halves[16:0];
+      negative_q <= value[31];
+      zero_q     <= zeroed || (value_exp == 8'd0);
+    end
+  end
+
+  // =========================================================================
+  // Rounding and sign
+  // =========================================================================
+
+  logic [15:0] magnitude;
+
+  assign magnitude = 16'((halves_q + 17'd1) >> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient <= '0;
+    end else if (zero_q) begin
+      coefficient <= 16'd0;
+    end else if (negative_q) begin
+      coefficient <= 16'(-magnitude);
+    end else begin
+      coefficient <= magnitude;
     end
   end
 

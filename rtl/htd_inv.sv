@@ -1192,8 +1192,14 @@ module htd_inv (
       if (lib_read) begin
         lib_addr_q <= lib_read_addr;
       end
+      // Decoded lane enables, not a variable-base part-select, which the
+      // netlist simulator places at the wrong bits after Yosys
       if (store_sample) begin
-        lib_wdata_q[16*store_lane +: 16] <= quant_value;
+        for (int l = 0; l < 4; l++) begin
+          if (store_lane == 2'(l)) begin
+            lib_wdata_q[16*l +: 16] <= quant_value;
+          end
+        end
         if (store_lane == 2'd3) begin
           lib_en_q   <= 1'b1;
           lib_we_q   <= 1'b1;
@@ -1756,10 +1762,18 @@ module htd_inv (
         ST_FLT_EXP: begin
           if (osp_mode) begin
             osp_zeroed[filter[2:0]]           <= !divisor_ok || quant_bad;
-            osp_exponent[6*filter[2:0] +: 6]  <= (!divisor_ok || quant_bad) ? 6'd0 : quant_e_final;
+            for (int f = 0; f < 8; f++) begin
+              if (filter[2:0] == 3'(f)) begin
+                osp_exponent[6*f +: 6] <= (!divisor_ok || quant_bad) ? 6'd0 : quant_e_final;
+              end
+            end
           end else begin
             cem_zeroed[filter[2:0]]           <= !divisor_ok || quant_bad;
-            cem_exponent[6*filter[2:0] +: 6]  <= (!divisor_ok || quant_bad) ? 6'd0 : quant_e_final;
+            for (int f = 0; f < 8; f++) begin
+              if (filter[2:0] == 3'(f)) begin
+                cem_exponent[6*f +: 6] <= (!divisor_ok || quant_bad) ? 6'd0 : quant_e_final;
+              end
+            end
           end
           filter <= filter + 4'd1;
           if (filter == 4'd7) begin

@@ -569,13 +569,20 @@ module htd_score (
     end
   end
 
-  // Exponents of the set in use
+  // Exponents of the set in use. Each field is written under its own decoded
+  // enable rather than through a part-select with a variable base. Yosys
+  // turns that write into a select with a negative base, and the simulator
+  // places such a select at the wrong bits.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       exponents <= '0;
     end else if (delay_valid[2] & delay_exponent[2]) begin
-      exponents[6 * delay_filter[2] +: 6]      <= lane_coef[0][5:0];
-      exponents[48 + 6 * delay_filter[2] +: 6] <= lane_coef[1][5:0];
+      for (int f = 0; f < 8; f++) begin
+        if (delay_filter[2] == 3'(f)) begin
+          exponents[6 * f +: 6]      <= lane_coef[0][5:0];
+          exponents[48 + 6 * f +: 6] <= lane_coef[1][5:0];
+        end
+      end
     end
   end
 

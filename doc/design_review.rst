@@ -17,20 +17,20 @@ Bench runs are named by their plusargs.
 ==== ============================================ ======== ============================================ ================================
 No.  Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ================================
-R1   A 300,000-cycle input gap lets F(5) go live  serious  Sets carry their strip number. Scoring        ``+test=gap``
+R1   A 300,000-cycle input gap lets F(5) go live  serious  Sets carry their strip number. Scoring        ``+test=library``
      before strip 6, so strip 6 is scored with             changes to set k at the first pixel of
      F(5); a long output stall lets the                    strip k+2 and waits there; set k is written
      inversion overwrite the waiting set                   only after scoring has begun strip k+1
 R2   The virus window scores with all-zero        serious  Virus and sustained runs load the library     ``+test=virus``,
      filters and no library                                and place their windows in strip k ≥ 2,       ``+test=sustained``, power
                                                            scored with F(k−2) while F(k−1) is formed     ratio script
-R3   OSP with fewer than eight backgrounds meets  serious  BG_COUNT register; G is m × m; m = 0 gives   ``+test=osp``
+R3   OSP with fewer than eight backgrounds meets  serious  BG_COUNT register; G is m × m; m = 0 gives   ``+test=library``
      a zero pivot and discards the whole set               q = d; OSP never stops CEM
-R4   A dead band stops every inversion; a 2-pixel serious  Lost-band threshold 2⁻²⁰ × the largest       ``+test=lost``
+R4   A dead band stops every inversion; a 2-pixel serious  Lost-band threshold 2⁻²⁰ × the largest       ``+test=library``
      strip passes rounding residues as pivots; an          diagonal; lost rows and columns read as
      empty target gives s = 0 and NaN                      zero; s that is not positive normal zeroes
                                                            and flags the filter
-R5   Scores are shifted back to integers and lose serious  Signed Q2.13 scores, rounded and saturated;  ``+test=osp``
+R5   Scores are shifted back to integers and lose serious  Signed Q2.13 scores, rounded and saturated;  ``+test=library``
      almost all information                                both filter kinds normalized so that their
                                                            own target scores 1.0
 R6   Stale or random memory contents after a core serious  Initialization pass clears CORR0 to CORR3;    ``+test=resets``, gate-level
@@ -50,7 +50,7 @@ m2   Accumulator counts per lane were wrong; the  minor    480, 465, 450 and 435
      two-port STAGE has no collision handling              read only once both pixels are written
 m3   A macro's clock gate must open for every     minor    Each gate opens for every access, MBIST too   ``+test=tap``
      unit that accesses it
-m4   Rounding can wrap a coefficient to −32,768   minor    Exponent chosen after rounding; a failed      ``+test=osp``, ``+test=lost``
+m4   Rounding can wrap a coefficient to −32,768   minor    Exponent chosen after rounding; a failed      ``+test=library``, ``+test=library``
                                                            inversion sends a notice
 m5   A core reset leaves what the neighbours see  minor    Packets in flight are abandoned; MBIST        ``+test=resets``
      undefined                                             results are kept until the next run
@@ -64,10 +64,10 @@ A second reading of the plan against the requirements gave the cases below.
 ==== ============================================ ======== ============================================ ================================
 No.  Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ================================
-S1   Band 1 is twice band 0. Partial pivoting     serious  Diagonal pivoting with no row exchange, so a  ``+test=lost``
+S1   Band 1 is twice band 0. Partial pivoting     serious  Diagonal pivoting with no row exchange, so a  ``+test=library``
      exchanges rows, band 1 is lost, and zeroing           lost band removes only its own row and
      its row and column drops healthy band 0               column
-S2   A signature load between u = R⁻¹d and s      serious  Loads are held only while the inversion      ``+test=lost``
+S2   A signature load between u = R⁻¹d and s      serious  Loads are held only while the inversion      ``+test=library``
      mixes two libraries in one set; holding               reads the library; the notice gives the
      loads for the whole inversion can deadlock            library version used
 S3   MBIST in traffic breaks the output handshake serious  The output packet in flight is finished; the ``+test=tap``

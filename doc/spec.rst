@@ -40,18 +40,18 @@ physical plan.
 The main figures of the block are listed below, with the section that derives
 each.
 
-================================ ===================== =========
-Figure                           Value                 Section
-================================ ===================== =========
-Core clock                       120 MHz (8.333 ns)    6
-Pixel period, sustained          480 cycles (520 max)  9
-Filter update, strip end to live 276,460 cycles (max)  9
-Correlation lanes (LANES)        4                     5.2
-Macros                           15, 1.68 mm²          5
-Planned standard cells           31,000                5
-Core                             2,620 × 1,750 µm      8
-Static IR limit at virus power   1.6% of 1.08 V        8.4
-================================ ===================== =========
+================================ ======================= =========
+Figure                           Value                   Section
+================================ ======================= =========
+Core clock                       120 MHz (8.333 ns)      6
+Pixel period, sustained          480 cycles (520 max)    9
+Filter update, strip end to live 276,460 cycles (max)    9
+Correlation lanes (LANES)        4                       5.2
+Macros                           15, 1.68 mm²            5
+Standard cells, synthesized      61,221 (31,000 planned) 5
+Core                             2,820 × 1,860 µm        8
+Static IR limit at virus power   1.6% of 1.08 V          8.4
+================================ ======================= =========
 
 2 Operation
 ===========
@@ -243,29 +243,42 @@ step 5 always ends.
 =======
 
 Each unit is one module, or a small set, with the prefix ``htd_``. The table
-gives each unit's macros and its estimated cells after synthesis, before scan
-and repair buffers. The sum is about 30,000 cells. Scan, the clock tree, tie
-cells and hold repair add more. The figures are corrected from the first
-synthesis in the run records.
+gives each unit's macros, the cells planned for it, and the cells of its
+first synthesis (each unit mapped alone, ABC buffers excluded, from the flow's
+unit report). The flat netlist that the flow places is optimized across unit
+boundaries and has 61,221 cells and 9,568 flip-flops.
 
-=========== =========================== ==================== ======
-Unit        Modules                     Macros               Cells
-=========== =========================== ==================== ======
-Ingest      ``htd_ingest``              STAGE                1,500
-Correlation ``htd_corr``,               CORR0 to CORR3       11,000
+=========== =========================== ==================== ======= ========
+Unit        Modules                     Macros               Planned Measured
+=========== =========================== ==================== ======= ========
+Ingest      ``htd_ingest``              STAGE                1,500   1,777
+Correlation ``htd_corr``,               CORR0 to CORR3       11,000  30,037
             ``htd_corr_lane``
-Inversion   ``htd_inv``, ``htd_fma``    INV0 to INV3, PIVOT  8,500
-Library     ``htd_library``             LIB                  400
-Scoring     ``htd_score``               COEF0 to COEF3       3,000
-Egress      ``htd_egress``              none                 800
-Registers   ``htd_regs``                none                 1,200
-Memory BIST ``htd_mbist``               none                 3,000
-TAP         ``htd_tap``                 none                 400
-Wrappers    ``htd_sram_*``,             all                  100
+Inversion   ``htd_inv``, ``htd_fma``    INV0 to INV3, PIVOT  8,500   22,871
+Library     ``htd_library``             LIB                  400     825
+Scoring     ``htd_score``               COEF0 to COEF3       3,000   11,651
+Egress      ``htd_egress``              none                 800     405
+Registers   ``htd_regs``                none                 1,200   1,820
+Memory BIST ``htd_mbist``               none                 3,000   659
+TAP         ``htd_tap``                 none                 400     352
+Wrappers    ``htd_sram_*``,             all                  100     2,358
             ``htd_clock_gate``,
             ``htd_sync``,
             ``htd_reset_sync``
-=========== =========================== ==================== ======
+Total                                                        30,300  72,758
+=========== =========================== ==================== ======= ========
+
+The planned size was corrected from 31,000 to the measured size after the
+first synthesis. The difference is in the register files and pipelines,
+because the kit has no enable flip-flop, so every held register costs a
+flip-flop and a multiplexer, and the 120 MHz slow-corner timing needs
+pipelined multipliers, carry-save accumulation and a five-stage FMA. The
+correlation lanes hold 1,920 row-sample bits and 48-bit carry-save
+accumulators, the inversion unit a full binary32 FMA and its operand and
+coefficient pipelines, and the scoring lanes sixteen 38-bit accumulators with
+their exponent shifters. The wrappers hold the 736 flip-flops that capture
+every macro output. LANES, the sizing parameter, is already at 4, its lowest
+value (section 9.1), so the design is neither padded nor cut.
 
 5.1 Ingest
 ----------
@@ -465,10 +478,12 @@ cover.
 -----------
 
 The die is a 3:2 rectangle, wider than tall, with a core sized for 53%
-utilization of standard cells and macros together. With about 0.75 mm² of
-placed cells and 1.68 mm² of macros, 2.43 mm² / 0.53 = 4.58 mm², which a
-2,620 × 1,750 µm core gives. The outline is corrected from the first placed
-cell area and frozen at RTL freeze.
+utilization of standard cells and macros together. The plan's 0.75 mm² of
+cells gave 2.43 mm² / 0.53 = 4.58 mm², a 2,620 × 1,750 µm core. The first
+synthesis gave 0.93 mm² of cells, about 1.19 mm² once placed with scan, so the
+core was corrected to 2,819.88 × 1,859.76 µm (5.24 mm²) inside a
+2,880.36 × 1,920.24 µm die, which gives 54.6% at placement. The outline is
+frozen at RTL freeze.
 
 8.2 Macro rows
 --------------
@@ -495,7 +510,7 @@ TAP pins. R2 and R3 leave two aligned channels of about 100 µm for the buses
 between the bands, about 210 nets (the drain, 45; library loads, 30;
 coefficient writes, 30; register and status, 45; notices, resets, MBIST and
 scan, 60), against about 150 tracks a layer in each channel. Each band is
-about 470 µm tall.
+about 547 µm tall.
 
 8.3 Power grid
 --------------

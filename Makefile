@@ -37,7 +37,7 @@ checks:    $(STAMPS)/checks.done
 fault-floorplan: $(STAMPS)/fault.done
 image:     $(REPORTS)/htd_placed.png
 
-ci-flow: checks fault-floorplan image
+ci-flow: place checks fault-floorplan image
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. runs.rst  table of flow runs
+.. ===========================================================================
+
+=============
+htd: run list
+=============
+
+Each row is one flow run that decided something, with its record beside this
+file. Timing is setup at the slow corner (1.08 V, 125 C) in func mode with
+placement parasitics and ideal clocks until a clock tree is built. Hold is
+at the same corner. Overflow is the global placer's share of overflowed
+tiles (r01) or its final weighted congestion (r02) until global routing is
+run.
+
+===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
+Run   Commit     Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC  Area         Decided
+===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
+r01   1e881ed    placement    −1.723   −107.098  −0.739   20%       n/a  54.6%, 5.24  quantizer needs two stages;
+                                                                         mm² core     core corrected to synthesis
+r02   19c3e4f    placement    −0.304   −3.473    −0.735   1.20      n/a  54.6%, 5.24  within 5% of the period;
+                                                          weighted       mm² core     drain fields to register
+===== ========== ============ ======== ========= ======== ========= ==== ============ =============================

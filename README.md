@@ -1,0 +1,86 @@
+# htd: hyperspectral target detector
+
+The htd block scores every pixel of a pushbroom hyperspectral sensor against
+16 spectral filters: eight constrained energy minimization (CEM) filters that
+it forms itself from each strip's autocorrelation matrix, and eight
+orthogonal subspace projection (OSP) filters that annihilate up to eight
+loaded background signatures. Pixels have 60 signed 16-bit bands. The block
+is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
+120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
+
+![Placed layout](runs/img/r02_placed.png)
+
+The placed layout above (run r02) shows the four macro rows: the inversion
+memories on top, the library, correlation and coefficient memories below,
+with the FMA and inversion sequencer in the upper logic band and ingest,
+correlation and scoring in the lower one.
+
+## Status
+
+The RTL, reference model, testbench, constraints and flow through global
+placement are in place. The design is **not signed off**: clock tree,
+routing, GDS, power, IR drop and the decks have not been run yet.
+
+The table gives each target of the specification against what has been
+measured, and the run that measured it.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 after routing | placed WNS −1.72 ns before the quantizer fix, see r02 | r01, r02 |
+| Hold at fast corner | slack ≥ 0 | not measured (no clock tree yet) | none |
+| TCK | 12.5 MHz | met at placement in every mode | r02 |
+| Scan shift | 25 MHz | met at placement (shift mode), chains not yet stitched | r02 |
+| Pixel period (`pixel_cycles`) | ≤ 520 cycles | 483 | bench `+test=sustained`, signoff fn2 |
+| Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,590 | bench `+test=sustained`, signoff fn2 |
+| Outline | 3:2, 53% utilization | die 2,880.36 × 1,920.24 µm, 54.6% | r01 |
+| Placed cells | about 31,000 (estimate) | 61,221 synthesized (flat), see doc/spec.rst section 5 | r01 |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | not run | none |
+| Idle standard-cell power | ≤ 15% of sustained | not run | none |
+| Virus power | above sustained | not run | none |
+| DRC, LVS | clean | not run | none |
+
+## Documents
+
+| File | Contents |
+|---|---|
+| doc/spec.rst | specification: numerics, units, memories, clocks, floorplan, budgets |
+| doc/interface.rst | ports, packets, registers, resets, TAP and MBIST |
+| doc/design_review.rst | review findings, fixes and the tests that cover them |
+| runs/runs.rst | table of flow runs, with a record of each beside it |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | RTL, one module per file, top level `htd` |
+| model/ | bit-exact reference model (SystemVerilog package) |
+| tb/ | self-checking top-level testbench |
+| tests/ | the model's own test, and fault cases of the flow checks |
+| constraints/ | SDC by mode (`func`, `shift`, `mbist`) |
+| flow/ | ORFS configuration and the project's Tcl hooks |
+| scripts/ | flow checks, reports and pictures |
+| signoff/ | sign-off configuration and the specification's locked limits |
+
+## Tools
+
+The build needs the machine's installed tools: `signoff` (the project's
+sign-off, which nothing here replaces), Yosys with read_slang, OpenROAD and
+OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout, and the IHP
+SG13G2 kit in `$PDK_ROOT`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make` | synthesis through global placement, the flow and floorplan checks, the picture |
+| `make -C tests/model model-test` | the reference model's own test |
+| `signoff run signoff/htd.toml --only lock,design,bench` | the testbench on the RTL |
+| `bash .ci/run` | what CI runs: sign-off of sources, bench and mutants, the model test, the flow through global placement and `signoff --early` on the placed database |
+
+Every stage of `make` reruns when the content of its inputs changes. Results
+go to `build/`, which may be a link to a cache folder.
+
+## Open items
+
+Items not met yet stand in `signoff/pending` and `tb/pending`. Known
+weaknesses are listed in the run records.

@@ -112,7 +112,7 @@ reason = "TAP reset: every TAP register leaves reset in Test-Logic-Reset, which 
 # Scan, added by the flow
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement; functional mode holds scan_en and test_mode at 0"

@@ -15,6 +15,7 @@ BINARY    := $(BUILD)/obj/Vhtd_model_tb
 # Unrolling is turned off, because the 60-band loops otherwise grow the C++
 # tenfold and the build takes minutes.
 $(BINARY): $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	$(VERILATOR) --binary -j 4 --unroll-count 1 --top-module htd_model_tb --Mdir $(BUILD)/obj $(SOURCES)
 
 model-test: $(BINARY)

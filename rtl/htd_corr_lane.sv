@@ -69,6 +69,7 @@ module htd_corr_lane #(
   logic [5:0] row;
   logic       entry_valid;
   logic       read_now;
+  logic [4:0] stage_valid;
 
   assign row         = 6'(slot * LANES + LANE);
   assign entry_valid = (row <= column);
@@ -106,7 +107,17 @@ module htd_corr_lane #(
 
   always_ff @(posedge clk) begin
     mul_x <= issue ? row_sample[15:0] : row_sample[31:16];
-    mul_y <= issue ? column_word[15:0] : column_word[31:16];
+  end
+
+  // The column sample is the same in every lane, and a plain copy would be
+  // merged into one flop that drives all four lanes across the band. Each
+  // lane loads it only for its own entries, which keeps the copies apart.
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      mul_y <= column_word[15:0];
+    end else if (stage_valid[0]) begin
+      mul_y <= column_word[31:16];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -123,8 +134,6 @@ module htd_corr_lane #(
   // every second cycle, and the write lands five cycles after its read, so
   // it falls between two reads. The captured word stays on mem_rdata for
   // stages 2 and 3, because the next read of the lane is two cycles later.
-  logic [4:0] stage_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;

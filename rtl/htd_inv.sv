@@ -278,6 +278,17 @@ module htd_inv (
 
   // Drain
   logic        drain_ready_q;
+  logic        drain_closed;
+  logic        entry_valid;
+  logic [5:0]  entry_row;
+  logic [5:0]  entry_column;
+  logic [31:0] entry_value;
+  logic        entry_last;
+  logic        skid_valid;
+  logic [5:0]  skid_row;
+  logic [5:0]  skid_column;
+  logic [31:0] skid_value;
+  logic        skid_last;
   logic        deferred_valid;
   logic [1:0]  deferred_bank;
   logic [8:0]  deferred_addr;
@@ -315,6 +326,100 @@ module htd_inv (
     .test_en (test_en),
     .gclk    (gclk)
   );
+
+  // =========================================================================
+  // Drain arrival
+  // =========================================================================
+
+  // Every drain field lands in a flop here before any logic uses it,
+  // because the correlation unit drives them from the far band. Ready comes
+  // from a flop as well, so a skid entry holds the beat that arrives in the
+  // cycle after the entry stalls.
+  logic        drain_push;
+  logic        drain_take;
+  logic        drain_diag;
+  logic        entry_free;
+  logic        entry_blocked;
+  logic        skid_next;
+
+  logic [1:0]  drain_bank_row;
+  logic [1:0]  drain_bank_col;
+  logic [8:0]  drain_word_row;
+  logic [8:0]  drain_word_col;
+  logic        drain_mirror;
+  logic        drain_clash;
+
+  assign drain_bank_row = entry_row[1:0];
+  assign drain_bank_col = entry_column[1:0];
+  assign drain_word_row = matrix_word(entry_row, entry_column);
+  assign drain_word_col = matrix_word(entry_column, entry_row);
+  assign drain_mirror   = (entry_row != entry_column);
+  assign drain_clash    = drain_mirror && (drain_bank_row == drain_bank_col);
+
+  // A deferred mirror owns its bank for one cycle, and an entry that needs
+  // the same bank waits behind it.
+  assign entry_blocked = deferred_valid
+                      && ((drain_bank_row == deferred_bank)
+                          || (drain_mirror && (drain_bank_col == deferred_bank)));
+
+  assign drain_push = drain_valid && drain_ready_q;
+  assign drain_take = (state == ST_DRAIN) && entry_valid && !entry_blocked;
+  assign drain_diag = drain_take && !drain_mirror;
+  assign entry_free = !entry_valid || drain_take;
+  assign skid_next  = !entry_free && (skid_valid || drain_push);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid  <= 1'b0;
+      entry_row    <= '0;
+      entry_column <= '0;
+      entry_value  <= '0;
+      entry_last   <= 1'b0;
+      skid_valid   <= 1'b0;
+      skid_row     <= '0;
+      skid_column  <= '0;
+      skid_value   <= '0;
+      skid_last    <= 1'b0;
+    end else begin
+      if (entry_free) begin
+        entry_valid <= skid_valid || drain_push;
+        if (skid_valid) begin
+          entry_row    <= skid_row;
+          entry_column <= skid_column;
+          entry_value  <= skid_value;
+          entry_last   <= skid_last;
+        end else if (drain_push) begin
+          entry_row    <= drain_row;
+          entry_column <= drain_col;
+          entry_value  <= drain_value;
+          entry_last   <= drain_last;
+        end
+      end
+      skid_valid <= skid_next;
+      if (drain_push) begin
+        skid_row    <= drain_row;
+        skid_column <= drain_col;
+        skid_value  <= drain_value;
+        skid_last   <= drain_last;
+      end
+    end
+  end
+
+  // Ready closes once the last beat is in, and while the skid entry is full.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_ready_q <= 1'b0;
+      drain_closed  <= 1'b0;
+    end else begin
+      if (state == ST_IDLE) begin
+        drain_closed <= 1'b0;
+      end else if (drain_push && drain_last) begin
+        drain_closed <= 1'b1;
+      end
+      drain_ready_q <= ((state == ST_IDLE) && drain_valid)
+                    || ((state == ST_DRAIN) && !drain_closed && !(drain_push && drain_last) && !skid_next);
+    end
+  end
 
   // =========================================================================
   // Issue stage
@@ -971,18 +1076,14 @@ module htd_inv (
     end
   end
 
-  // Pivot candidates come from the drain and from the diagonal writes.
-  logic        drain_take;
-  logic        drain_diag;
-
-  assign drain_take = (state == ST_DRAIN) && drain_valid && drain_ready_q;
-  assign drain_diag = drain_take && (drain_row == drain_col);
-
+  // Pivot candidates come from the drain and from the diagonal writes. The
+  // choice follows the state alone, so the magnitude compare starts from
+  // flops and the take decision joins only at the end.
   always_comb begin
-    if (drain_diag) begin
-      candidate_valid = 1'b1;
-      candidate_value = drain_value;
-      candidate_index = drain_row;
+    if (state == ST_DRAIN) begin
+      candidate_valid = drain_diag;
+      candidate_value = entry_value;
+      candidate_index = entry_row;
     end else begin
       candidate_valid = res.diag;
       candidate_value = fma_result;
@@ -1002,7 +1103,7 @@ module htd_inv (
   logic [3:0]  inv_en_q;
   logic [3:0]  inv_we_q;
   logic [8:0]  inv_addr_q [4];
-  logic [63:0] inv_wdata_q;
+  logic [63:0] inv_wdata_q [4];
   logic [1:0]  inv_mask_q [4];
   logic        piv_en_q;
   logic        piv_we_q;
@@ -1014,20 +1115,21 @@ module htd_inv (
   logic [8:0]  lib_addr_q;
   logic [63:0] lib_wdata_q;
 
-  // Drain writes: A(r,c) and its mirror A(c,r)
-  logic [1:0]  drain_bank_row;
-  logic [1:0]  drain_bank_col;
-  logic [8:0]  drain_word_row;
-  logic [8:0]  drain_word_col;
-  logic        drain_mirror;
-  logic        drain_clash;
+  // Drain writes: A(r,c) in the row's bank and its mirror A(c,r) in the
+  // column's bank
+  logic [3:0]  row_write;
+  logic [3:0]  mirror_write;
+  logic [3:0]  deferred_write;
+  logic [3:0]  result_write;
 
-  assign drain_bank_row = drain_row[1:0];
-  assign drain_bank_col = drain_col[1:0];
-  assign drain_word_row = matrix_word(drain_row, drain_col);
-  assign drain_word_col = matrix_word(drain_col, drain_row);
-  assign drain_mirror   = (drain_row != drain_col);
-  assign drain_clash    = drain_mirror && (drain_bank_row == drain_bank_col);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      row_write[k]      = drain_take && (drain_bank_row == 2'(k));
+      mirror_write[k]   = drain_take && drain_mirror && !drain_clash && (drain_bank_col == 2'(k));
+      deferred_write[k] = deferred_valid && (deferred_bank == 2'(k));
+      result_write[k]   = result_inv && !drain_take && !deferred_valid && (res.bank == 2'(k));
+    end
+  end
 
   // Side actions of the operand stage
   logic        column_write;
@@ -1118,10 +1220,10 @@ module htd_inv (
       inv_en_q       <= '0;
       inv_we_q       <= '0;
       for (int k = 0; k < 4; k++) begin
-        inv_addr_q[k] <= '0;
-        inv_mask_q[k] <= '0;
+        inv_addr_q[k]  <= '0;
+        inv_mask_q[k]  <= '0;
+        inv_wdata_q[k] <= '0;
       end
-      inv_wdata_q    <= '0;
       piv_en_q       <= 1'b0;
       piv_we_q       <= 1'b0;
       piv_addr_q     <= '0;
@@ -1140,30 +1242,30 @@ module htd_inv (
         if (inv_read[k]) begin
           inv_addr_q[k] <= inv_read_addr[k];
         end
-      end
-      if (drain_take) begin
-        inv_wdata_q                 <= {drain_value, drain_value};
-        inv_en_q[drain_bank_row]    <= 1'b1;
-        inv_we_q[drain_bank_row]    <= 1'b1;
-        inv_addr_q[drain_bank_row]  <= drain_word_row;
-        inv_mask_q[drain_bank_row]  <= drain_col[0] ? 2'b10 : 2'b01;
-        if (drain_mirror && !drain_clash) begin
-          inv_en_q[drain_bank_col]   <= 1'b1;
-          inv_we_q[drain_bank_col]   <= 1'b1;
-          inv_addr_q[drain_bank_col] <= drain_word_col;
-          inv_mask_q[drain_bank_col] <= drain_row[0] ? 2'b10 : 2'b01;
+        if (row_write[k]) begin
+          inv_en_q[k]    <= 1'b1;
+          inv_we_q[k]    <= 1'b1;
+          inv_addr_q[k]  <= drain_word_row;
+          inv_mask_q[k]  <= entry_column[0] ? 2'b10 : 2'b01;
+          inv_wdata_q[k] <= {entry_value, entry_value};
+        end else if (mirror_write[k]) begin
+          inv_en_q[k]    <= 1'b1;
+          inv_we_q[k]    <= 1'b1;
+          inv_addr_q[k]  <= drain_word_col;
+          inv_mask_q[k]  <= entry_row[0] ? 2'b10 : 2'b01;
+          inv_wdata_q[k] <= {entry_value, entry_value};
+        end else if (deferred_write[k]) begin
+          inv_en_q[k]    <= 1'b1;
+          inv_we_q[k]    <= 1'b1;
+          inv_addr_q[k]  <= deferred_addr;
+          inv_mask_q[k]  <= deferred_half ? 2'b10 : 2'b01;
+        end else if (result_write[k]) begin
+          inv_en_q[k]    <= 1'b1;
+          inv_we_q[k]    <= 1'b1;
+          inv_addr_q[k]  <= res.addr;
+          inv_mask_q[k]  <= res.mask;
+          inv_wdata_q[k] <= result_word;
         end
-      end else if (deferred_valid) begin
-        inv_en_q[deferred_bank]   <= 1'b1;
-        inv_we_q[deferred_bank]   <= 1'b1;
-        inv_addr_q[deferred_bank] <= deferred_addr;
-        inv_mask_q[deferred_bank] <= deferred_half ? 2'b10 : 2'b01;
-      end else if (result_inv) begin
-        inv_wdata_q              <= result_word;
-        inv_en_q[res.bank]       <= 1'b1;
-        inv_we_q[res.bank]       <= 1'b1;
-        inv_addr_q[res.bank]     <= res.addr;
-        inv_mask_q[res.bank]     <= res.mask;
       end
 
       // PIVOT
@@ -1212,7 +1314,7 @@ module htd_inv (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       inv_addr[9*k +: 9]       = inv_addr_q[k];
-      inv_wdata[64*k +: 64]    = inv_wdata_q;
+      inv_wdata[64*k +: 64]    = inv_wdata_q[k];
       inv_wmask[64*k +: 32]    = {32{inv_mask_q[k][0]}};
       inv_wmask[64*k + 32 +: 32] = {32{inv_mask_q[k][1]}};
     end
@@ -1458,7 +1560,6 @@ module htd_inv (
       for (int k = 0; k < 4; k++) begin
         multiplier[k] <= '0;
       end
-      drain_ready_q    <= 1'b0;
       deferred_valid   <= 1'b0;
       deferred_bank    <= '0;
       deferred_addr    <= '0;
@@ -1512,7 +1613,6 @@ module htd_inv (
         ST_IDLE: begin
           if (drain_valid) begin
             state         <= ST_DRAIN;
-            drain_ready_q <= 1'b1;
             best_valid    <= 1'b0;
             pivoted       <= '0;
             band_lost     <= '0;
@@ -1525,26 +1625,24 @@ module htd_inv (
         end
 
         ST_DRAIN: begin
-          if (drain_take) begin
+          if (drain_push) begin
             strip <= drain_strip;
+          end
+          if (drain_take) begin
 
             // A value and its mirror in one bank: the mirror is written in
-            // the next cycle, for which ready drops.
+            // the next cycle, beside the next entry's writes.
             if (drain_clash) begin
               deferred_valid <= 1'b1;
               deferred_bank  <= drain_bank_col;
               deferred_addr  <= drain_word_col;
-              deferred_half  <= drain_row[0];
-              drain_ready_q  <= 1'b0;
+              deferred_half  <= entry_row[0];
             end
-            if (drain_last) begin
-              drain_ready_q <= 1'b0;
-              state         <= ST_WAIT;
-              wait_count    <= 4'd2;
-              wait_next     <= ST_GJ_PIVOT;
+            if (entry_last) begin
+              state      <= ST_WAIT;
+              wait_count <= 4'd2;
+              wait_next  <= ST_GJ_PIVOT;
             end
-          end else begin
-            drain_ready_q <= 1'b1;
           end
         end
 

@@ -26,12 +26,12 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 after routing | placed WNS −1.72 ns before the quantizer fix, see r02 | r01, r02 |
-| Hold at fast corner | slack ≥ 0 | not measured (no clock tree yet) | none |
-| TCK | 12.5 MHz | met at placement in every mode | r02 |
-| Scan shift | 25 MHz | met at placement (shift mode), chains not yet stitched | r02 |
-| Pixel period (`pixel_cycles`) | ≤ 520 cycles | 483 | bench `+test=sustained`, signoff fn2 |
-| Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,590 | bench `+test=sustained`, signoff fn2 |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 after routing | placed, ideal clocks: WNS −0.304 ns, TNS −3.47 ns in func and mbist (goal at placement: −0.42 ns) | r02 |
+| Hold at fast corner | slack ≥ 0 | −0.31 ns with ideal clocks before any repair (macro input hold) | r02 |
+| TCK | 12.5 MHz | met at placement in every mode (TAP paths +5 ns or more) | r02 |
+| Scan shift | 25 MHz | shift mode WNS +1.77 ns at placement; chains not yet stitched | r02 |
+| Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained`, CI run on 52ec981 |
+| Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained`, CI run on 52ec981 |
 | Outline | 3:2, 53% utilization | die 2,880.36 × 1,920.24 µm, 54.6% | r01 |
 | Placed cells | about 31,000 (estimate) | 61,221 synthesized (flat), see doc/spec.rst section 5 | r01 |
 | Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | not run | none |
@@ -80,7 +80,39 @@ SG13G2 kit in `$PDK_ROOT`.
 Every stage of `make` reruns when the content of its inputs changes. Results
 go to `build/`, which may be a link to a cache folder.
 
+## Verification
+
+The testbench has seven runs (`sustained`, `virus`, `idle`, `packets`,
+`library`, `resets`, `tap`), all passing on the RTL in about 43 s of
+simulation, with every score packet and notice predicted bit for bit by the
+reference model. The runs reach 90% of the RTL's lines and branches
+(`signoff --only coverage`, run mut2). The mutant check catches 24 of 30
+mutants over all modules (85% needed) and 16 of 20 in control logic (70%
+needed), in the CI run on 52ec981. Of the six survivors over all modules, five change nothing
+that the ports can show: an unused entry of the coefficient queue, the
+library's clock-gate linger timer, the INV3 all-ones compare (only a memory
+fault exercises it), the clock gates' test enable in test mode, and a
+counter's reset value. The sixth needs an FMA result that cancels to 2⁻³² of
+its product, which no bench case has reached. The control-logic survivors
+are a wake term and an enable that only cost power, a reset value that is
+overwritten before use, and one exponent decode whose last write is always
+the right one.
+
+Gate-level simulation, equivalence, crossings on the netlist and the rest of
+the sign-off checks have not been run yet.
+
 ## Open items
 
-Items not met yet stand in `signoff/pending` and `tb/pending`. Known
-weaknesses are listed in the run records.
+Items not met yet stand in `signoff/pending`, with their figures:
+
+| Item | Figure | Cause |
+|---|---|---|
+| mutants over all modules | 24 of 30 (85% needed) | five survivors invisible at the ports, one unreached FMA corner |
+
+The size of the design is 2.0 times the planned 31,000 cells (61,221 cells
+synthesized). The specification's unit table gives the measured size and the
+reason. The placed setup misses of run r02 (23 endpoints, −0.30 ns) were in the
+inversion unit's largest-diagonal search fed from the drain. Commit 52ec981
+registers the drain on arrival, which the next placement run is to measure.
+The global placer ended with a weighted congestion of 1.20, so global routing
+may overflow at the channels (run r02).

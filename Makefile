@@ -130,3 +130,106 @@ $(REPORTS)/htd_placed.png: $(STAMPS)/image.in
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+
+# These stages run in their own ORFS work folder on a copy of the placed
+# database, so that the stages above are never written from here.
+POST_DIR     := build/post
+POST_STAMPS  := $(POST_DIR)/stamps
+POST_REPORTS := $(POST_DIR)/reports
+POST_RESULTS := $(POST_DIR)/results/ihp-sg13g2/htd/base
+
+ORFS_POST := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/post.mk WORK_HOME=$(CURDIR)/$(POST_DIR) \
+             NUM_CORES=$(NUM_CORES) HTD_RTL="$(abspath $(RTL))" HTD_SDC=$(abspath $(SDC)) \
+             HTD_REPORTS=$(CURDIR)/$(POST_REPORTS)
+
+MODES := func shift mbist
+
+.PHONY: scan check-scan cts grt tree-timing route-timing grt-image route finish
+
+scan:         $(POST_STAMPS)/scan.done
+check-scan:   $(POST_STAMPS)/check_scan.done
+cts:          $(POST_STAMPS)/cts.done
+tree-timing:  $(POST_STAMPS)/tree_timing.done
+grt:          $(POST_STAMPS)/grt.done
+route-timing: $(POST_STAMPS)/route_timing.done
+grt-image:    $(POST_REPORTS)/htd_congestion.png
+route:        $(POST_STAMPS)/route.done
+finish:       $(POST_STAMPS)/finish.done
+
+$(POST_STAMPS)/scan.in: $(STAMPS)/place.done FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/place.in flow/config.mk flow/scan_stitch.tcl
+
+$(POST_STAMPS)/scan.done: $(POST_STAMPS)/scan.in
+	@mkdir -p $(POST_RESULTS) $(POST_REPORTS)
+	cp $(RESULTS)/3_place.odb $(POST_RESULTS)/3_place_unstitched.odb
+	cp $(RESULTS)/3_place.sdc $(POST_RESULTS)/3_place.sdc
+	$(ORFS_POST) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_10_scan_stitch
+	@touch $@
+
+$(POST_STAMPS)/check_scan.in: $(POST_STAMPS)/scan.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/scan.in scripts/check_scan.tcl
+
+$(POST_STAMPS)/check_scan.done: $(POST_STAMPS)/check_scan.in
+	HTD_CHECK_ODB=$(POST_RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_scan.tcl \
+	  > $(POST_REPORTS)/check_scan.txt 2>&1
+	@touch $@
+
+$(POST_STAMPS)/cts.in: $(POST_STAMPS)/check_scan.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/scan.in flow/post.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(SDC_FILES)
+
+$(POST_STAMPS)/cts.done: $(POST_STAMPS)/cts.in
+	$(ORFS_POST) do-4_1_cts do-4_cts
+	@touch $@
+
+$(POST_STAMPS)/tree_timing.in: $(POST_STAMPS)/cts.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in scripts/tree_timing.tcl
+
+$(POST_STAMPS)/tree_timing.done: $(POST_STAMPS)/tree_timing.in
+	$(foreach mode,$(MODES),$(foreach corner,slow fast, \
+	  MODE=$(mode) CORNER=$(corner) ODB=$(POST_RESULTS)/4_cts.odb \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/tree_timing.tcl \
+	  > $(POST_REPORTS)/cts_$(mode)_$(corner).txt 2>&1 &&)) true
+	@touch $@
+
+$(POST_STAMPS)/grt.in: $(POST_STAMPS)/cts.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in flow/global_route.tcl flow/route_report.tcl
+
+$(POST_STAMPS)/grt.done: $(POST_STAMPS)/grt.in
+	$(ORFS_POST) do-5_1_grt
+	@touch $@
+
+$(POST_STAMPS)/route_timing.in: $(POST_STAMPS)/grt.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/grt.in scripts/tree_timing.tcl
+
+$(POST_STAMPS)/route_timing.done: $(POST_STAMPS)/route_timing.in
+	$(foreach mode,$(MODES),$(foreach corner,slow fast, \
+	  MODE=$(mode) CORNER=$(corner) ODB=$(POST_RESULTS)/5_1_grt.odb SPEF=$(POST_RESULTS)/5_1_grt.spef \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/tree_timing.tcl \
+	  > $(POST_REPORTS)/grt_$(mode)_$(corner).txt 2>&1 &&)) true
+	@touch $@
+
+$(POST_STAMPS)/grt_image.in: $(POST_STAMPS)/grt.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/grt.in scripts/congestion_image.tcl
+
+$(POST_REPORTS)/htd_congestion.png: $(POST_STAMPS)/grt_image.in
+	ODB=$(POST_RESULTS)/5_1_grt.odb IMAGE=$@ openroad -no_splash -exit scripts/congestion_image.tcl
+
+# Detailed route, fill and GDS
+$(POST_STAMPS)/route.in: $(POST_STAMPS)/grt.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/grt.in
+
+$(POST_STAMPS)/route.done: $(POST_STAMPS)/route.in
+	$(ORFS_POST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+$(POST_STAMPS)/finish.in: $(POST_STAMPS)/route.done FORCE
+	@scripts/stamp.sh $@ $(POST_STAMPS)/route.in
+
+$(POST_STAMPS)/finish.done: $(POST_STAMPS)/finish.in
+	$(ORFS_POST) do-finish do-gds
+	@touch $@

@@ -20,4 +20,6 @@ r01   1e881ed    placement    −1.723   −107.098  −0.739   20%       n/a  5
                                                                          mm² core     core corrected to synthesis
 r02   19c3e4f    placement    −0.304   −3.473    −0.735   1.20      n/a  54.6%, 5.24  within 5% of the period;
                                                           weighted       mm² core     drain fields to register
+r03   19c3e4f    global route −0.091   −0.312    −0.021   0         n/a  r02's        channels route; repair at
+                                                                         database     global route; LIB branch
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================

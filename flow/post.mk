@@ -1,0 +1,40 @@
+# =============================================================================
+# post.mk  ORFS configuration from scan stitching to GDS
+# =============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The kit's Liberty limits fanout to 8, clock nets included.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HTD_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(HTD_FLOW)/cts_repair.tcl
+
+# Repair after the tree re-reads the mode SDC, since SDC_FILE is gone by then.
+export HTD_CTS_SDC            = $(HTD_FLOW)/htd.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Congestion is allowed so that the stage ends and reports where overflow
+# stands. Repair at global route takes about 13 minutes here, and is kept
+# because the router's parasitics cost 0.2 ns of setup over the tree's.
+export PRE_GLOBAL_ROUTE_TCL    = $(HTD_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(HTD_FLOW)/route_report.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# -----------------------------------------------------------------------------
+# Detailed route and finishing
+# -----------------------------------------------------------------------------
+
+# Filler cells, no decap
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

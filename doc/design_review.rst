@@ -56,9 +56,10 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The bench runs named above pass on the RTL. The gate-level runs (R6), the
-timing sign-off (m1) and global routing (R9) have not been run yet, so those
-rows name the check that is to cover them.
+The bench runs named above pass on the RTL. Global routing in run r03 found
+no overflow in the channels (R9). The gate-level runs (R6) and the timing
+sign-off (m1) have not been run yet, so those rows name the check that is to
+cover them.
 
 2 Second review
 ===============

@@ -42,7 +42,7 @@ R7   MBIST started in traffic raises BIST enables serious  The start holds the d
                                                            start is taken on an armed edge
 R8   A fifth correlation lane's macro fits in no  serious  LANES = 4                                    floorplan check
      macro row
-R9   One 60 µm channel between the bands carries  serious  Two aligned 100 µm channels through R2 and   global routing overflow
+R9   One 60 µm channel between the bands carries  serious  Two aligned 100 µm channels through R2 and   run r03, global routing
      about 270 nets against about 150 tracks               R3; narrower drain and load buses
 m1   The 512-word macros need up to 1.05 ns of    minor    Macro clock pins on an early branch after     timing sign-off, hold
      input hold at the slow corner                         their engine's gate; delay cells

@@ -76,8 +76,8 @@ S2   A signature load between u = R⁻¹d and s      serious  Loads are held onl
      mixes two libraries in one set; holding               reads the library; the notice gives the
      loads for the whole inversion can deadlock            library version used
 S3   MBIST in traffic breaks the output handshake serious  The output packet in flight is finished; the ``+test=tap``
-     and leaves erased filters and matrices in use         whole data path restarts as after a core
-                                                           reset; the rest of the input packet is
+     and leaves erased filters and matrices in             whole data path restarts as after a core
+     use                                                   reset; the rest of the input packet is
                                                            dropped
 S4   Short first strips leave the virus window    serious  Strips k−2 and k−1 hold at least 128         ``+test=virus``,
      with rank-2 matrices and hardly any FMA or            linearly independent pixels; the window lies  ``+test=sustained``

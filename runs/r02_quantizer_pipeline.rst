@@ -2,9 +2,9 @@
 .. r02_quantizer_pipeline.rst  placement after the quantizer pipeline
 .. ===========================================================================
 
-========================================
+=========================================
 Run r02: placement with the quantizer fix
-========================================
+=========================================
 
 The same flow as r01 ran on commit 19c3e4f, whose inversion unit registers
 the quantizer in two stages (``make ci-flow``, 8 threads). Global placement
@@ -36,16 +36,16 @@ on the placed database (one session a mode and corner). Hold is shown with
 ideal clocks and before any repair, so its misses are the macros' input hold
 that the clock tree's early macro branch and delay cells are to cover.
 
-====== ====== ============= ============= ============ ============
-Mode   Corner Setup WNS (ns) Setup TNS (ns) Hold WNS (ns) Hold TNS (ns)
-====== ====== ============= ============= ============ ============
-func   slow   −0.304        −3.473        −0.735       −196.019
-func   fast   +2.657        0.000         −0.307       −82.199
-shift  slow   +1.765        0.000         −0.735       −196.019
-shift  fast   +5.185        0.000         −0.307       −82.199
-mbist  slow   −0.304        −3.473        −0.735       −196.019
-mbist  fast   +2.657        0.000         −0.307       −82.199
-====== ====== ============= ============= ============ ============
+===== ====== ============== ============== ============= =============
+Mode  Corner Setup WNS (ns) Setup TNS (ns) Hold WNS (ns) Hold TNS (ns)
+===== ====== ============== ============== ============= =============
+func  slow   −0.304         −3.473         −0.735        −196.019
+func  fast   +2.657         0.000          −0.307        −82.199
+shift slow   +1.765         0.000          −0.735        −196.019
+shift fast   +5.185         0.000          −0.307        −82.199
+mbist slow   −0.304         −3.473         −0.735        −196.019
+mbist fast   +2.657         0.000          −0.307        −82.199
+===== ====== ============== ============== ============= =============
 
 The mbist mode times the same paths as func, because the macros' Liberty
 has no condition on their BIST enables.

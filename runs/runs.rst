@@ -22,4 +22,6 @@ r02   19c3e4f    placement    −0.304   −3.473    −0.735   1.20      n/a  5
                                                           weighted       mm² core     drain fields to register
 r03   19c3e4f    global route −0.091   −0.312    −0.021   0         n/a  r02's        channels route; repair at
                                                                          database     global route; LIB branch
+r04   52ec981    placement    −0.523   −6.471    −0.737   n/a       n/a  62,988       drain paths gone; FMA stage
+                                                                         cells        one is next
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================

@@ -24,4 +24,6 @@ r03   19c3e4f    global route −0.091   −0.312    −0.021   0         n/a  r
                                                                          database     global route; LIB branch
 r04   52ec981    placement    −0.523   −6.471    −0.737   n/a       n/a  62,988       drain paths gone; FMA stage
                                                                          cells        one is next
+r05   299d9f5+   placement    −0.519   −13.418   n/a      n/a       n/a  as r04       four FMA slices no gain;
+                                                                                      not kept
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================

@@ -88,3 +88,20 @@ S6   Units apply a size-register write to         serious  Only ingest applies t
      different strips                                      input order; slots carry first and last
                                                            flags
 ==== ============================================ ======== ============================================ ================================
+
+3 Findings from mutation testing
+================================
+
+A mutant that no bench run could catch was traced to the case below.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+T1   INV's six-entry coefficient queue never      minor    Two entries are stored and the credit still   assertion in ``htd_inv`` on
+     holds more than two coefficients. A waiting           allows six in flight. A push beyond the       every bench run
+     coefficient wakes the score engine's clock            second entry is an assertion failure
+     gate, so the engine takes one every cycle
+     from the second on. A fault in entries 2 to
+     5 (a mutant of entry 4's band field) changes
+     nothing at the ports
+==== ============================================ ======== ============================================ ================================

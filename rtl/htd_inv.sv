@@ -1344,9 +1344,12 @@ module htd_inv (
     logic [15:0] data;
   } coef_t;
 
-  // One entry for every coefficient that can be in flight, so that a
-  // ready consumer takes one every cycle.
-  localparam int CoefDepth = 6;
+  // Two entries are stored, although the credit lets six coefficients be in
+  // flight. A waiting coefficient wakes the score engine's clock gate, so the
+  // engine takes one every cycle from the second on and the count never
+  // passes two.
+  localparam int CoefCredits = 6;
+  localparam int CoefDepth   = 2;
 
   coef_t       coef_queue [CoefDepth];
   logic [2:0]  coef_count;
@@ -1369,7 +1372,7 @@ module htd_inv (
     end
   end
 
-  assign coef_credit = ({1'b0, coef_count} + {1'b0, coef_inflight} - {3'd0, coef_pop}) < 4'(CoefDepth);
+  assign coef_credit = ({1'b0, coef_count} + {1'b0, coef_inflight} - {3'd0, coef_pop}) < 4'(CoefCredits);
   assign coef_slot   = coef_count - {2'd0, coef_pop};
 
   // Entry stages, waiting two cycles for the quantizer
@@ -1425,9 +1428,15 @@ module htd_inv (
         end
       end
       if (coef_push) begin
-        coef_queue[coef_slot] <= coef_entry;
+        coef_queue[coef_slot[0]] <= coef_entry;
       end
       coef_count <= coef_count - {2'd0, coef_pop} + {2'd0, coef_push};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_n) begin
+      assert (!coef_push || (coef_slot < 3'(CoefDepth)));
     end
   end
 

@@ -65,7 +65,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.in
 $(STAMPS)/floorplan.in: $(STAMPS)/synth.done FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/1_2_yosys.v $(SDC_FILES) $(FLOW_CONFIG) \
 	  flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
-	  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl sdc=$(SDC)
+	  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl sdc=$(SDC)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
 	$(ORFS) do-floorplan
@@ -241,8 +241,11 @@ $(POST_STAMPS)/route.done: $(POST_STAMPS)/route.in
 $(POST_STAMPS)/finish.in: $(POST_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(POST_STAMPS)/route.in
 
+# Density fill only: the repair stage reports the routed design on its own
+# extraction and streams the final GDS, so the flow's report and GDS of the
+# unrepaired design are left out.
 $(POST_STAMPS)/finish.done: $(POST_STAMPS)/finish.in
-	$(ORFS_POST) do-finish do-gds
+	$(ORFS_POST) do-6_1_fill do-6_1_fill.sdc
 	@touch $@
 
 # -----------------------------------------------------------------------------
@@ -274,8 +277,8 @@ $(ECO_STAMPS)/eco1.in: $(POST_STAMPS)/finish.done FORCE
 
 $(ECO_STAMPS)/eco1.done: $(ECO_STAMPS)/eco1.in
 	@mkdir -p $(ECO_RESULTS)
-	cp $(POST_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(POST_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(POST_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(POST_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
 	  HTD_ECO_INPUT=6_0_routed HTD_ECO_OUTPUT=6_0_eco1 HTD_ECO_SETUP_MARGIN=0.10
 	@touch $@
@@ -306,10 +309,14 @@ $(ECO_DIR)/reports/htd_final.png: $(ECO_STAMPS)/eco.done scripts/layout_image.tc
 # and layout. Hours of work, so it stays out of CI.
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
-.PHONY: signoff own-checks final-floorplan-check ir-map
+.PHONY: signoff signoff-run own-checks final-floorplan-check ir-map
 
-signoff: eco final-image own-checks
-	status=0; signoff run signoff/htd.toml || status=$$?; $(MAKE) ir-map; exit $$status
+signoff: eco
+	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image || status=$$?; \
+	  $(MAKE) ir-map; exit $$status
+
+signoff-run: $(ECO_STAMPS)/eco.done
+	signoff run -j $(NUM_CORES) signoff/htd.toml --record
 
 own-checks: final-floorplan-check
 	$(MAKE) -C tests/scan check

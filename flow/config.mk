@@ -65,6 +65,10 @@ export HTD_FLAT_REPORT        = $(WORK_HOME)/reports/synth_flat.json
 export DIE_AREA  =  0.00  0.00 3016.32 2010.96
 export CORE_AREA = 30.24 30.24 2986.08 1980.72
 
+# Wire parasitics before extraction, fitted on a routed run's extraction
+# with sign-off's corner scaling (runs/rc_correlation.rst)
+export LAYER_PARASITICS_FILE = $(HTD_FLOW)/set_rc.tcl
+
 export MAKE_TRACKS        = $(HTD_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(HTD_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2

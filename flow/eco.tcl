@@ -197,32 +197,13 @@ proc split_clock_fanout {} {
       if {![llength $members]} {
         continue
       }
-      insert_clock_buffer $net $members
+      insert_group_buffer $::clock_buffer $members eco_clkbuf
       incr added
     }
   }
   utl::info FLW 963 "$added clock buffers split nets over the fanout limit"
 }
 
-# One buffer at the centre of a group of sinks ({x y iterm} in dbu) of a net
-proc insert_clock_buffer {net members} {
-  set xs {}
-  set ys {}
-  set pins {}
-  foreach member $members {
-    lassign $member x y iterm
-    lappend xs $x
-    lappend ys $y
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $::dbu}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $::dbu}]
-  incr ::eco_clock_buffers
-  set name eco_clkbuf_$::eco_clock_buffers
-  insert_buffer -buffer_cell $::clock_buffer -load_pins $pins -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-}
-set ::eco_clock_buffers 0
 
 # Register and macro clock pins whose slew exceeds the target get a buffer
 # near them, which drives them from a short wire.
@@ -244,11 +225,242 @@ proc repair_clock_slew {} {
       set box [$iterm getBBox]
       lappend members [list [$box xCenter] [$box yCenter] $iterm]
     }
-    insert_clock_buffer [[ord::get_db_block] findNet $net_name] $members
+    insert_group_buffer $::clock_buffer $members eco_clkbuf
     incr added
   }
   utl::info FLW 964 "$added clock buffers for clock pins over [expr {$::clock_slew_limit * 1e12}] ps"
   return $added
+}
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance misses on extracted parasitics
+# -----------------------------------------------------------------------------
+
+# The resizer's repair_design judges every net on its own wire estimates, not
+# on the parasitics read from the extraction, and left the misses that
+# sign-off reads on run r09's routed database (four SRAM BIST address pins
+# at 0.80 ns against 0.60, flip-flops driving 0.33 pF against 0.30, SRAM
+# outputs at 0.08 pF against 0.06). This repair reads the misses from the
+# timer, which holds the extracted figures, and buffers each at its cause:
+#   - a load pin over the slew limit gets a buffer of its own beside its
+#     cell, which drives it from a short wire;
+#   - a macro output over its capacitance limit gets a buffer beside it,
+#     which takes all the loads;
+#   - a cell output over its capacitance limit has its loads split into
+#     groups along the net, each behind a buffer at its centre.
+
+set electrical_buffer sg13g2_buf_4
+set electrical_groups_load 0.5
+
+# Misses of the last timing update as {kind pin limit value}, read from
+# report_check_types; a line that is not understood stops the stage.
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set section ""
+  set misses {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {$line eq "max slew"} {
+      set section slew
+      continue
+    }
+    if {$line eq "max capacitance"} {
+      set section cap
+      continue
+    }
+    if {[regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {$section ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} \
+        $line -> pin limit value slack]} {
+      lappend misses [list $section $pin $limit $value]
+      continue
+    }
+    utl::error FLW 971 "line not understood in the electrical check: '$line'"
+  }
+  return $misses
+}
+
+# The database pin of a timer pin name (instance/port)
+proc find_iterm {name} {
+  set slash [string last "/" $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set port [string range $name [expr {$slash + 1}] end]
+  set block [ord::get_db_block]
+  foreach candidate [list $inst_name [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      foreach try [list $port [string map {"\\" ""} $port]] {
+        set iterm [$inst findITerm $try]
+        if {$iterm ne "NULL"} {
+          return $iterm
+        }
+      }
+    }
+  }
+  utl::error FLW 972 "no database pin for '$name'"
+}
+
+proc timer_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 978 "no single timer pin for '$name'"
+  }
+  return $pin
+}
+
+# One buffer of the given cell at the centre of a group {x y iterm} of loads
+proc insert_group_buffer {cell members prefix} {
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach member $members {
+    lassign $member x y iterm
+    lappend xs $x
+    lappend ys $y
+    lappend pins [timer_pin $iterm]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $::dbu}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $::dbu}]
+  incr ::eco_buffers
+  set name ${prefix}_$::eco_buffers
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+}
+set ::eco_buffers 0
+
+proc pin_member {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter] $iterm]
+}
+
+proc repair_extracted_electrical {} {
+  set misses [electrical_misses]
+  set done {}
+  set added 0
+  foreach miss $misses {
+    lassign $miss kind name limit value
+    set iterm [find_iterm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$kind eq "slew" && [$iterm isInputSignal]} {
+      # A load: its cell's pins on this net get a buffer beside them.
+      set key "load [$net getName] [$inst getName]"
+      if {[dict exists $done $key]} {
+        continue
+      }
+      dict set done $key 1
+      set members {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst && [$other isInputSignal]} {
+          lappend members [pin_member $other]
+        }
+      }
+      insert_group_buffer $::electrical_buffer $members eco_slewbuf
+      incr added
+      utl::info FLW 973 "$name: slew $value ns against $limit, buffered beside its cell"
+      continue
+    }
+    # A driver over its capacitance (or slew) limit
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 974 "$name: $kind miss on a net without a driving cell, left"
+      continue
+    }
+    set key "driver [$net getName]"
+    if {[dict exists $done $key]} {
+      continue
+    }
+    dict set done $key 1
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [pin_member $other]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    if {[[$driver getInst] isBlock]} {
+      # A macro output: one buffer beside the pin takes every load.
+      set box [$driver getBBox]
+      set members {}
+      foreach load $loads {
+        lappend members [list [$box xCenter] [$box yCenter] [lindex $load 2]]
+      }
+      insert_group_buffer $::electrical_buffer $members eco_capbuf
+      incr added
+      utl::info FLW 975 "$name: $kind $value against $limit, one buffer beside the macro pin"
+      continue
+    }
+    # A cell output: loads in groups along the net's longer side
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lappend xs [lindex $load 0]
+      lappend ys [lindex $load 1]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {max(2, int(ceil($value / ($::electrical_groups_load * $limit))))}]
+    set groups [expr {min($groups, [llength $loads])}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {[llength $members]} {
+        insert_group_buffer $::electrical_buffer $members eco_capbuf
+        incr added
+      }
+    }
+    utl::info FLW 975 "$name: $kind $value against $limit, loads split into $groups buffered groups"
+  }
+  utl::info FLW 976 "[llength $misses] slew and capacitance misses on extracted parasitics, $added buffers"
+}
+
+# -----------------------------------------------------------------------------
+# Router patches
+# -----------------------------------------------------------------------------
+
+# Number of patch shapes (RECT entries) in the signal wires: the detailed
+# router writes them for minimum area and notches, and extraction drops them.
+proc patch_count {} {
+  set count 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_RECT} {
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # -----------------------------------------------------------------------------
@@ -260,6 +472,8 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
+set unchanged 0
+utl::info FLW 977 "[patch_count] router patch shapes in $input.odb"
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
   # Filler comes out, and the global router follows every change, before
@@ -271,7 +485,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   extract_and_read ${output}_round$round
   eco_report "round $round, routed as it stands"
 
-  set clean [expr {$round > 1}]
+  # A round with no miss at any corner ends the stage; in the first round
+  # nothing has been changed, and the input database is the result.
+  set clean 1
   foreach corner $corners {
     set scene [sta::find_scene $corner]
     if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
@@ -280,9 +496,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   if {$clean && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     utl::info FLW 965 "round $round: no misses left"
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    if {$round == 1} {
+      set unchanged 1
+    } else {
+      global_route -end_incremental
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+    }
     break
   }
 
@@ -292,7 +512,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   split_clock_fanout
   repair_clock_slew
 
-  # Slew, capacitance and fanout of data nets, then setup and hold
+  # Slew and capacitance misses that the extracted parasitics show, then
+  # those of the resizer's own estimates, then fanout, setup and hold
+  repair_extracted_electrical
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -361,12 +583,27 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   check_placement -verbose
 }
 
-extract_and_read ${output}_final
-eco_report "after the last round"
+if {$unchanged} {
+  # Nothing was changed, but the extraction above has dropped the router's
+  # patch shapes from the database in memory: the input files are the
+  # result.
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
+  utl::info FLW 969 "$input copied to $output unchanged"
+  exit
+}
 
 if {![design_is_routed]} {
   utl::error FLW 967 "the repaired design has unrouted nets"
 }
 
+# The database is written before the last extraction, since extraction
+# drops the detailed router's patch shapes (the minimum-area and notch
+# patches) from the wires: a database written after it breaks the routing
+# rules wherever the router had patched.
 write_db $::env(RESULTS_DIR)/$output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+utl::info FLW 970 "[patch_count] router patch shapes in $output.odb"
+
+extract_and_read ${output}_final
+eco_report "after the last round"

@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

@@ -18,7 +18,17 @@ export POST_CTS_TCL           = $(HTD_FLOW)/cts_repair.tcl
 # Repair after the tree re-reads the mode SDC, since SDC_FILE is gone by then.
 export HTD_CTS_SDC            = $(HTD_FLOW)/htd.sdc
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+
+# Placement estimates still read run r09's worst paths 0.05 to 0.06 ns
+# better than extraction, and some long nets up to 1 ns better, so repair
+# aims past the limit.
+export SETUP_SLACK_MARGIN     = 0.10
+
+# Extraction read some long nets above their estimates (run r09: flip-flop
+# outputs at 0.33 pF against 0.30), so slew and capacitance are repaired with
+# a margin from the tree on.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # -----------------------------------------------------------------------------
 # Global route

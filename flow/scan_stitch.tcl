@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place_unstitched.odb 3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -66,7 +66,9 @@
       "+test=packets",
       "+test=library",
       "+test=resets",
-      "+test=tap"
+      "+test=tap",
+      "+test=cancel",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -433,6 +433,70 @@ proc repair_extracted_electrical {} {
 }
 
 # -----------------------------------------------------------------------------
+# Buffer chains left by earlier repairs
+# -----------------------------------------------------------------------------
+
+# repair_timing can string rebuffer cells one after another on a side path
+# and then fail on it: the clean rebuild's global route held a chain of 14
+# sg13g2_buf_1 cells (1.4 ns) on its worst path. Each rebuffer cell that
+# drives a single buffer, or is driven by a buffer that drives only it, is
+# removed, and the round's setup repair buffers those nets afresh.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && ![llength [$net getBTerms]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} {
+      continue
+    }
+    set in_net ""
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$in_net in {"" NULL} || $out_net in {"" NULL}} {
+      continue
+    }
+    set chained 0
+    set load [single_load $out_net]
+    if {$load ne "" && [is_buffer [$load getInst]]} {
+      set chained 1
+    }
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]] && [single_load $in_net] ne ""} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  utl::info FLW 979 "[llength $names] chained rebuffer cells removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Router patches
 # -----------------------------------------------------------------------------
 
@@ -515,6 +579,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Slew and capacitance misses that the extracted parasitics show, then
   # those of the resizer's own estimates, then fanout, setup and hold
   repair_extracted_electrical
+  remove_buffer_chains
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

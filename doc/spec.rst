@@ -50,7 +50,7 @@ Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
 Standard cells, synthesized      61,221 (31,000 planned) 5
 Core                             2,820 × 1,860 µm        8
-Static IR limit at virus power   1.6% of 1.08 V          8.4
+Static IR limit at virus power   1.6% of 1.20 V          8.4
 ================================ ======================= =========
 
 2 Operation
@@ -517,23 +517,164 @@ about 593 µm tall.
 8.3 Power grid
 --------------
 
-Signals route on Metal2 to Metal5. The grid has Metal1 followpins, Metal5
-horizontal straps over the bands and over every macro row (crossing the
-macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes), TopMetal1
-vertical straps and TopMetal2 horizontal straps, with a core ring on TopMetal1
-and TopMetal2. Each supply net has five pins on TopMetal2, three on the north
-edge and two on the south edge, which are the sources of the IR analysis. The
-first grid is uniform. The hot-spot repair stage adds Metal5 straps and
-stacked vias where the virus run's drop exceeds its budget, and spreads clock
-buffers there.
+Signals route on Metal2 to Metal5, so the grid carries its current on
+TopMetal1 and TopMetal2. The grid has Metal1 followpins, Metal5 horizontal
+straps over the bands and over every macro row (crossing the macros' Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes), TopMetal1 vertical straps and
+TopMetal2 horizontal straps, with a core ring on TopMetal1 and TopMetal2. A
+via stack joins each rail to every TopMetal1 strap of its net that crosses
+it. The Metal5 straps over the bands run along the middle of a row, clear of
+the rails, and join TopMetal1 only. Each supply net has five pins on
+TopMetal2, three on the north edge and two on the south edge, which are the
+sources of the IR analysis. The first grid is uniform.
+
+The figures of this section were computed by ``scripts/grid_budget.py`` from
+r09's sign-off power and IR output (the virus run at the typical corner),
+r09's final DEF, the kit's technology and SRAM LEFs and the grid script. The
+virus run of r09 draws 174.8 mW, which is 145.67 mA at 1.20 V, by region as
+below from north to south. The macro figures rest on the kit's typical SRAM
+model and are estimates.
+
+====== ================================ ========== =========== ======= =====
+Region Holds                            Cells (mW) Macros (mW) Current Share
+                                                               (mA)
+====== ================================ ========== =========== ======= =====
+R1     INV0 to INV2                     0.62       6.04        5.55    3.8%
+Band A FMA, inversion sequencer         46.31                  38.59   26.5%
+R2     INV3, PIVOT, LIB                 0.27       2.73        2.50    1.7%
+R3     CORR0 to CORR2                   0.78       22.31       19.24   13.2%
+Band B ingest, correlation and scoring  82.27                  68.56   47.1%
+       lanes, egress
+R4     STAGE, CORR3, COEF0 to COEF3     0.55       12.92       11.23   7.7%
+Total                                   130.80     44.00       145.67
+====== ================================ ========== =========== ======= =====
+
+The resistance of each level follows from the kit's sheet resistance and the
+strap widths and pitches, as listed below. The final layout of r09 has 258 VDD
+and 259 VSS rails, 49 TopMetal1 straps of each net, and 32 VDD and 33 VSS
+TopMetal2 straps.
+
+============ ========== ====== ======== ====== ======= ==========================
+Level        Layer      Width  Pitch of Ω/sq   Ω/µm    Resistance of a span
+                        (µm)   a net
+                               (µm)
+============ ========== ====== ======== ====== ======= ==========================
+Rails        Metal1     0.44   7.56     0.135  0.307   9.2 Ω, stack to the
+                                                       midpoint (30 µm)
+Band straps  Metal5     2.0    52.92    0.103  0.0515  3.09 Ω between TopMetal1
+                                                       ties (60 µm)
+Macro straps Metal5     2.0    15.0     0.103  0.0515  3.09 Ω between TopMetal1
+                                                       ties (60 µm)
+Straps       TopMetal1  6.0    60.0     0.021  0.0035  6.83 Ω over the core
+                                                       height (1,950 µm)
+Straps       TopMetal2  6.0    60.0     0.0145 0.00242 7.14 Ω over the core
+                                                       width (2,956 µm)
+Ring         TopMetal1  10.0            0.021  0.0021
+Ring         TopMetal2  10.0            0.0145 0.00145
+============ ========== ====== ======== ====== ======= ==========================
+
+The grid's vias are cut arrays with the kit's cut resistances below. A rail
+stack is 6.38 Ω in all.
+
+================ ===================================== ====== ======= =====
+Via              Joins                                 Cuts   Ω a cut Ω
+================ ===================================== ====== ======= =====
+Via1 to Via4     rail stack, each level                1 × 14 20      1.43
+TopVia1          rail stack, Metal5 to TopMetal1       1 × 6  4       0.67
+Via4             macro Metal4 stripe to Metal5 strap   4 × 6  20      0.83
+TopVia1          Metal5 strap to TopMetal1 strap       1 × 6  4       0.67
+TopVia2          TopMetal1 strap to TopMetal2 strap    3 × 3  2.2     0.24
+================ ===================================== ====== ======= =====
+
+The sign-off's IR output gives the voltage of every cell pin and the current
+of every grid branch, but no voltage inside the grid. The script therefore
+solves the sign-off's own resistor network again with the same currents and
+sources. Its solution matches the sign-off's pin voltages within 0.5 µV and
+its branch currents within 0.05% (r09). The drop of a pin is split by level
+along the path that feeds it, taking at each node the branch that brings the
+most current. The table gives the split for the worst pin of each net and
+the mean over all pins weighted by their current (r09, rounded).
+
+====================== ============ ============ ========== ==========
+Level                  VDD worst    VSS worst    VDD mean   VSS mean
+                       (mV)         (mV)         (mV)       (mV)
+====================== ============ ============ ========== ==========
+Metal1 rails           0.05 (1%)    0.35 (6%)    0.03       0.04
+Via1 to Via4           0.93 (14%)   0.39 (6%)    0.10       0.11
+Macro Metal4 pins      0            0            0.15       0.13
+Metal5 straps          0            0            0.01       0.01
+TopVia1                0.11 (2%)    0.05 (1%)    0.08       0.06
+TopMetal1 straps, ring 3.47 (52%)   4.02 (67%)   2.10       1.80
+TopVia2                0.14 (2%)    0.75 (12%)   0.31       0.27
+TopMetal2 straps, ring 2.02 (30%)   0.48 (8%)    2.09       2.20
+Total                  6.71         6.04         4.86       4.61
+====================== ============ ============ ========== ==========
+
+Both worst pins lie at the top of band B under CORR0, at (701.0, 797.1) µm
+(VDD, a buffer of the correlation clock tree) and (620.9, 778.3) µm (VSS).
+TopMetal1, TopVia2 and TopMetal2 take 84% of the worst VDD drop, 87% of the
+worst VSS drop and over 92% of the mean. The drop is therefore set by carrying
+the current from five pins on two edges into the core, not by the rails. As a
+check, 145.67 mA spread evenly over the 49 TopMetal1 straps of a net, each
+fed at both ends, drops 2.97 mA × 6.83 Ω / 8 = 2.5 mV at the middle of a
+strap. The worst paths take more on TopMetal1, 3.5 and 4.0 mV, as band B
+draws 47% of the current in 30% of the core height. The Metal5 straps over
+the bands carry about 5% of the horizontal current across the bands
+(TopMetal2 79 to 85%, the rails the rest) and take no share of the drop on
+the worst paths.
+
+A 2.0 µm Metal5 strap takes every 0.42 µm track whose 0.20 µm wire would come
+within the 0.24 µm spacing of wide Metal5, which is 6 or 7 tracks. Over a
+band, two straps in each 52.92 µm (126 tracks) take about 10% of the tracks.
+Over the macros, whose obstructions leave Metal5 as the only signal layer,
+two straps in each 15 µm (36 tracks) take about 36%. TopMetal1 and TopMetal2
+cost no signal track. The share of Metal5 tracks lost in each region of r09's
+final layout is given below, over the macros' footprints in the macro rows.
+
+====== ===========
+Region Tracks lost
+====== ===========
+R1     36.3%
+Band A 9.3%
+R2     29.7%
+R3     35.9%
+Band B 9.4%
+R4     34.2%
+====== ===========
 
 8.4 IR limit
 ------------
 
 The specification allows 2% static drop on each rail at 1.25 times the power
 virus's power. Static drop is linear in current, so the limit at the virus's
-own power is 2% / 1.25 = 1.6%, 17.3 mV of 1.08 V. The block is flat, so the
-whole budget is its own.
+own power is 2% / 1.25 = 1.6%. The power and IR checks run at the typical
+corner, so the limit is 19.2 mV of 1.20 V. The block is flat, so the whole
+budget is its own.
+
+The r09 sign-off gives 6.71 mV (0.56%) on VDD and 6.04 mV (0.50%) on VSS
+against 19.2 mV, margins of 12.49 mV and 13.16 mV. At 1.25 times the virus
+power these become 8.39 mV (0.70%) and 7.55 mV (0.63%) against 2%. Only
+static drop at the typical corner was analysed. Dynamic drop and current
+density were not.
+
+8.5 Hot spots
+-------------
+
+A region is a hot spot when, on either net, the worst pin drop in a 10 µm tile
+exceeds 1.6% of the supply of the IR check (19.2 mV). The tile marks the
+150 µm square, on a 150 µm grid from the die origin, that holds it.
+``scripts/ir_map.py`` applies this to a sign-off IR run and writes the
+regions to ``flow/hotspots.tcl``.
+
+The hot-spot repair stage runs after the clock tree. In each region it adds
+one TopMetal1 strap of each net, with stacked vias down to every rail of its
+net that the strap crosses, and pads the clock buffers there so that
+legalization spreads their neighbours. It uses TopMetal1 because TopMetal1
+costs no signal track.
+
+No tile of r09 met the criterion, so ``flow/hotspots.tcl`` holds no region
+and the stage leaves the grid as built. The worst tile would need 2.86 times
+its r09 drop to qualify.
 
 9 Budgets
 =========

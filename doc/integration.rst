@@ -1,0 +1,408 @@
+.. ===========================================================================
+.. integration.rst  outline, pins, supplies, clocks and test for the chip
+.. ===========================================================================
+
+========================
+htd block: integration
+========================
+
+1 Block
+=======
+
+The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
+SRAMs in four rows and, in run r09, 83,295 standard cells besides filler at
+52.7% utilization. Signals route on Metal2 to Metal5, and the power grid uses
+Metal1 and Metal5 to TopMetal2 over the whole core. The pixel stream enters
+on the west edge, scores leave on the east edge, and the test access port
+and scan ports sit on the south edge. The ports and their protocols are
+given in the interface document (htd block: interfaces), and the grid is
+derived in the specification (htd block: specification), section 8.
+
+Figures that a later run can change are given for run r09, the latest
+sign-off run, in tables that the next run record can update. r09 is not
+signed off (section 10).
+
+2 Outline
+=========
+
+The die is a 3:2 rectangle whose margin holds the supply rings. Its sizes are
+listed below.
+
+========================= ============================================
+Item                      Value
+========================= ============================================
+Die                       3,016.32 × 2,010.96 µm (6.07 mm²), origin
+                          at the lower left corner
+Core                      (30.24, 30.24) to (2,986.08, 1,980.72) µm,
+                          2,955.84 × 1,950.48 µm (5.77 mm²)
+Margin                    30.24 µm on every side
+VDD ring (outer)          TopMetal1 and TopMetal2, 10 µm wide, from
+                          6.24 to 16.24 µm inside the die edge
+VSS ring (inner)          TopMetal1 and TopMetal2, 10 µm wide, from
+                          18.24 to 28.24 µm inside the die edge
+Signal layers             Metal2 to Metal5
+Supply layers             Metal1 rails, Metal5, TopMetal1 and TopMetal2
+                          straps, with via stacks through Metal2 to
+                          Metal4
+========================= ============================================
+
+The grid's straps cover the core on TopMetal1 and TopMetal2, and the rings
+and rail ends fill the margin. TopMetal2 is the kit's top metal, so no chip
+wire may cross the die on any layer.
+
+3 Signal pins
+=============
+
+Each group of pins is kept to one edge by the pin constraints, and the
+placer then fixes the pins within the allowed span. The allowed spans and
+the positions in r09's final layout are given below. West and east pins are
+0.72 × 0.20 µm on Metal3 at a 0.84 µm pitch, and south pins are
+0.20 × 0.72 µm on Metal2, at least 0.96 µm apart. Every pin touches the die
+edge.
+
+====== ==================================== ======================== =====================
+Edge   Ports                                Allowed span (µm)        Placed in r09 (µm)
+====== ==================================== ======================== =====================
+West   ``clk``, ``rst_n``, ``in_data``,     y from 241.58 to 794.14  y from 736.26 to
+       ``in_valid``, ``in_last``,           (band B, 20 µm clear of  793.38, 69 pins
+       ``in_ready``                         the macro rows)
+East   ``out_data``, ``out_valid``,         y from 241.58 to 794.14  y from 764.82 to
+       ``out_last``, ``out_ready``                                   793.38, 35 pins
+South  ``jtag_tck``, ``jtag_tms``,          x from 743.07 to 783.07  x from 743.52 to
+       ``jtag_tdi``, ``jtag_trst_n``,       (channel between STAGE   782.88, 23 pins
+       ``jtag_tdo``, ``test_mode``,         and CORR3)
+       ``scan_en``, ``scan_in``,
+       ``scan_out``
+====== ==================================== ======================== =====================
+
+The port budgets of section 7 assume the calibration block adjacent to the
+west edge and the formatter across the die.
+
+4 Supplies
+==========
+
+4.1 Pins
+--------
+
+Each supply net has five pins on TopMetal2, three on the north side of its
+ring and two on the south side. Every pin is 12.0 µm along the edge and
+10.0 µm across (the ring's width). The pin centres in r09's final layout are
+listed below.
+
+====== ====== ========== ===========
+Net    Side   x (µm)     y (µm)
+====== ====== ========== ===========
+VDD    north  502.82     1,999.72
+VDD    north  1,508.16   1,999.72
+VDD    north  2,513.495  1,999.72
+VDD    south  754.08     11.24
+VDD    south  2,262.24   11.24
+VSS    north  502.82     1,987.72
+VSS    north  1,508.16   1,987.72
+VSS    north  2,513.495  1,987.72
+VSS    south  754.08     23.24
+VSS    south  2,262.24   23.24
+====== ====== ========== ===========
+
+The VSS pins lie on the inner ring, behind the VDD ring's TopMetal2 sides. A
+chip wire reaches them on TopMetal1 under the VDD ring and a TopVia2 array
+onto the pin. At x = 502.82 µm a VDD TopMetal1 strap of the block (x from
+497.24 to 503.24 µm) runs under half of the north VSS pin, which leaves
+about 4 µm of TopMetal1 for that connection. The VDD pins can be reached on
+TopMetal2 from outside the die.
+
+4.2 Power and pin currents
+--------------------------
+
+The power of the block at the typical corner (1.20 V, 25 °C) is given below.
+The macro power comes from the kit's typical SRAM model and is an estimate.
+
+=========================================== ============ ==================
+Workload                                    Power (mW)   Run
+=========================================== ============ ==================
+Virus window, total                         174.8        r09 sign-off
+Virus window, of which SRAMs (estimate)     44.0         r09 sign-off
+Sustained scoring, standard cells only      114.0        r09 power check
+Idle, standard cells only                   7.0          r09 power check
+=========================================== ============ ==================
+
+The virus window draws 145.7 mA. With the five pins of a net held at one
+voltage, the current divides among them as below (r09, computed by
+``scripts/grid_budget.py`` from the sign-off's IR network). A chip grid that
+holds the pins at unequal voltages moves current between them.
+
+=========== ====== ========== ==========
+Pin x (µm)  Side   VDD (mA)   VSS (mA)
+=========== ====== ========== ==========
+502.82      north  26.0       25.3
+1,508.16    north  25.8       25.5
+2,513.495   north  24.7       24.8
+754.08      south  36.1       36.3
+2,262.24    south  33.1       33.9
+=========== ====== ========== ==========
+
+4.3 IR budget
+-------------
+
+The specification allows 2% static drop on each rail at 1.25 times the
+virus's power, which is 1.6% at the virus's own power, 19.2 mV of 1.20 V.
+It gives the whole limit to the block, measured from its pins held at the
+supply. The block's own drop and what it leaves of the limit are given below
+for r09.
+
+=================================== ============ ============
+Figure                              VDD          VSS
+=================================== ============ ============
+Block drop at the virus's power     6.71 mV      6.04 mV
+                                    (0.56%)      (0.50%)
+Left of 19.2 mV                     12.49 mV     13.16 mV
+Block drop at 1.25 times that power 8.39 mV      7.55 mV
+Left of 2% (24.0 mV)                15.61 mV     16.45 mV
+=================================== ============ ============
+
+The chip grid's drop up to the pins is outside the block's limit. If the
+chip counts this block's budget from the pads instead, its grid may take at
+most the margin left above, 12.49 mV on VDD and 13.16 mV on VSS at the
+virus's power, and must deliver the pin currents of 4.2. Only static drop at
+the typical corner was analysed.
+
+5 Clocks
+========
+
+The block has two clock inputs with no phase relation between them. Their
+periods and the margins that the block assumed are given below.
+
+========= ============ ================================ =================
+Clock     Port         Period                           Uncertainty
+========= ============ ================================ =================
+``clk``   ``clk``      8.333 ns (120 MHz) in func and   0.25 ns setup,
+                       mbist, 40 ns (25 MHz) in shift   0.05 ns hold
+``tck``   ``jtag_tck`` 80 ns (12.5 MHz)                 0.25 ns setup,
+                                                        0.05 ns hold
+========= ============ ================================ =================
+
+``clk`` and ``tck`` are asynchronous. The only crossings are the MBIST start
+and its settings (TCK to core, two-flop synchronizer) and the MBIST done flag
+with its results (core to TCK, two-flop synchronizer), each bounded to
+8.333 ns inside the block. The chip must treat the two clocks as
+asynchronous at this block, and TCK may run at any time, including during
+functional operation.
+
+The port budgets of section 7 count from the mean arrival of the clock at
+the block's registers, not from the clock pin. The chip's clock tree must
+therefore balance the block's insertion delay, given below for r09, against
+the registers of the neighbours. The registers on port paths lie within
+0.214 ns of the mean (r09).
+
+=========== ======================= ======================= ======================
+Clock       Slow, 1.08 V, 125 °C    Typical, 1.20 V, 25 °C  Fast, 1.32 V, −40 °C
+=========== ======================= ======================= ======================
+``clk``     2.82 ns                 1.82 ns                 1.25 ns
+``tck``     0.86 ns                 0.55 ns                 0.37 ns
+=========== ======================= ======================= ======================
+
+6 Resets
+========
+
+``rst_n`` resets the core clock domain. It asserts asynchronously and is
+released through a two-flop synchronizer, so the core and data-path resets
+lift on the second rising edge of ``clk`` after ``rst_n`` rises. The
+sequence below brings the block up after power-on.
+
+==== ========================================== =========================================
+Step Action                                     Result
+==== ========================================== =========================================
+1    Hold ``rst_n`` and ``jtag_trst_n`` low     TAP in Test-Logic-Reset with IDCODE,
+     while the supplies settle                  and ``in_ready`` and ``out_valid`` low,
+                                                with or without a clock
+2    Run ``clk`` and raise ``rst_n``            core reset lifts on the second ``clk``
+                                                edge
+3    Wait for ``in_ready``                      correlation memories cleared in 512
+                                                cycles, and ``in_ready`` high by edge
+                                                516 after the release (r09 reset check)
+4    Raise ``jtag_trst_n`` with ``jtag_tms``    TAP stays in Test-Logic-Reset
+     high
+5    Load signatures and registers, then        as the interface document gives,
+     stream pixels                              sections 2 and 3
+==== ========================================== =========================================
+
+Every TAP register leaves reset in Test-Logic-Reset, which TMS high holds, so
+a release of ``jtag_trst_n`` near a TCK edge changes no state. A TAP reset
+aborts a running MBIST and leaves the data path running. A core reset leaves
+the TAP and its instruction alone. In test mode (``test_mode`` high) the
+synchronizer is bypassed and ``rst_n`` drives the core resets directly, so
+the tester must hold ``rst_n`` high while the chains shift. Both reset inputs
+are bounded to 8.333 ns from the pin inside the block.
+
+7 Port budgets
+==============
+
+Each stream port is given part of the clock period, and the neighbour takes
+the rest. The budgets below hold in func and mbist mode, and the same delays
+are applied in shift mode. Every input is timed as driven by a
+``sg13g2_buf_4``. Every minimum delay is 0 ns, which means that a neighbour's
+data must not change before the clock edge at the block's registers.
+
+============================ ========= ===================== ============ ==========================
+Ports                        Clock     Budget outside the    Load         Left inside the block
+                                       block (ns)            assumed
+============================ ========= ===================== ============ ==========================
+``in_data``, ``in_valid``,   ``clk``   input 3.3             10 fF        8.333 − 0.25 − 3.3 =
+``in_last``                                                               4.78 ns
+``in_ready``                 ``clk``   output 4.2            10 fF        3.88 ns
+``out_data``, ``out_valid``, ``clk``   output 4.2            20 fF        3.88 ns
+``out_last``
+``out_ready``                ``clk``   input 4.2             20 fF        3.88 ns
+``jtag_tms``, ``jtag_tdi``   ``tck``   input 30.0, at the    10 fF        49.75 ns
+                             (pin)     pin
+``jtag_tdo``                 ``tck``   output 30.0, at the   10 fF        10 ns of the half period
+                             (pin)     pin                                after the falling edge
+``scan_in``, ``scan_out``    ``clk``   40% of the period     10 fF        23.75 ns each way in shift
+                                       each way (16 ns in
+                                       shift)
+``rst_n``, ``jtag_trst_n``   none      asynchronous          10 fF        8.333 ns from the pin
+============================ ========= ===================== ============ ==========================
+
+The neighbours must therefore provide the following.
+
+================== ===========================================================================
+Neighbour          Must provide
+================== ===========================================================================
+Calibration block  ``in_data``, ``in_valid`` and ``in_last`` within 3.3 ns of the clock at the
+                   block's registers, driven at least as strongly as ``sg13g2_buf_4``, and
+                   capture of ``in_ready`` within 4.2 ns including its wire and setup
+Formatter          capture of ``out_data``, ``out_valid`` and ``out_last`` within 4.2 ns
+                   including the wire across the die, and ``out_ready`` within 4.2 ns of the
+                   clock
+Chip clock         ``clk`` at 120 MHz (25 MHz in shift) with jitter and skew to the neighbours
+                   within 0.25 ns for setup and 0.05 ns for hold, balanced to the insertion
+                   delay of section 5
+Test controller    ``jtag_tck`` at 12.5 MHz at most, ``jtag_tms`` and ``jtag_tdi`` within
+                   30 ns of the rising TCK edge, ``jtag_tdo`` sampled on the next rising edge
+Tester, pad ring   ``scan_in`` within 16 ns of the shift clock (40% of the period) and capture
+                   of ``scan_out`` within 16 ns, with ``test_mode`` and ``scan_en`` held static
+                   during a mode
+================== ===========================================================================
+
+8 Test access
+=============
+
+8.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+0b0101. Its instructions are listed below. The boundary register belongs to
+the chip's pad ring, so EXTEST and SAMPLE select BYPASS here.
+
+=========== ====== ============== =======================================
+Instruction Code   Data register  Length
+=========== ====== ============== =======================================
+EXTEST      0b0000 BYPASS         1
+IDCODE      0b0001 IDCODE         32, value 0x14854001 (reset instruction)
+MBIST_CTRL  0b0010 MBIST_CTRL     8
+MBIST_STAT  0b0011 MBIST_STATUS   32
+SAMPLE      0b0100 BYPASS         1
+BYPASS      0b1111 BYPASS         1
+others             BYPASS         1
+=========== ====== ============== =======================================
+
+The manufacturer field of IDCODE is zero, a constant of the frozen RTL, and
+is left to the chip integrator.
+
+8.2 Scan
+--------
+
+The flow replaces the flip-flops by scan flip-flops and stitches them into
+8 chains after placement. In r09 the chains hold 1,249 to 1,251 flip-flops
+each. They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and
+capture with ``test_mode`` high and ``scan_en`` low. In test mode every clock
+gate is open and the reset synchronizer is bypassed. ``scan_out`` is gated
+with ``test_mode`` and reads low in functional operation. The 736
+flip-flops that capture SRAM outputs capture unknown data, since the SRAMs
+are in no chain, and the pattern set must mask them (as the scan check
+of r09 does). ``test_mode`` and ``scan_en`` must be low in func and mbist
+operation.
+
+8.3 Memory BIST
+---------------
+
+MBIST is run over the TAP. A rise of the start bit of MBIST_CTRL (bit 0,
+written on Update-DR) starts a run of March C- on the group in bits 3:1, or on
+all four groups in turn. The block drops ``in_ready`` within four cycles,
+finishes the output packet in flight, and holds its data path in reset for
+the run. MBIST_STATUS then reports done (bit 0), any failure (bit 1), the
+failing macros (bits 16:2), the first failing macro and address, and an
+abort. The field layout and the macro numbers are given in the interface
+document, section 7. ``clk`` may run at up to 120 MHz during a run, since
+mbist mode is timed at 8.333 ns.
+
+9 Timing model
+==============
+
+The block's timing and its timing model use the three corners listed
+below.
+
+=========== ==================== ==================== ==========================
+Corner      Standard cells       SRAMs                Wire capacitance
+=========== ==================== ==================== ==========================
+Slow        1.08 V, 125 °C       1.08 V, 125 °C       12% over nominal
+Typical     1.20 V, 25 °C        1.20 V, 25 °C        nominal
+Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
+=========== ==================== ==================== ==========================
+
+The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
+corner pairs them with −40 °C cells. The worst slack of r09 in func
+mode at each corner is given below.
+
+=========== =============== ==============
+Corner      Setup (ns)      Hold (ns)
+=========== =============== ==============
+Slow        −0.046          +0.048
+Typical     +1.835          +0.054
+Fast        +2.614          +0.053
+=========== =============== ==============
+
+A timing model holds only the arcs at the ports. The chip's timing does not
+see the following.
+
+- The paths inside the block, including the setup miss of section 10, are
+  signed off in the block alone.
+- The delays are at each corner's nominal supply. Neither the block's own
+  drop nor the chip grid's drop is in them.
+- Coupling between the chip's wires and the block's is not modelled.
+- Each mode has its own constraints. The func model is the one for chip
+  timing, and shift and mbist differ by case analysis and the ``clk`` period.
+- The asynchronous inputs and the crossings between ``clk`` and ``tck`` are
+  bounded by exceptions inside the block and have no arcs in the model.
+- The chip applies its own clock uncertainty and derates at the ports.
+
+10 Known limitations
+====================
+
+The block is not signed off. The r09 sign-off run ended with SIGNOFF FAIL,
+and the items below stand open in the project's pending list at r09.
+
+================ ==================================================================
+Item             Open at r09
+================ ==================================================================
+Setup            −0.046 ns at the slow corner in func and mbist mode, 5 endpoints,
+                 TNS −0.134 ns, from the LIB read register to the FMA operand
+                 registers (``u_lib.rdata[50]`` to ``u_inv.operand_a[18]``)
+Electrical       slew at the slow corner on 4 SRAM BIST address pins (worst
+                 ``u_inv3`` ``A_BIST_ADDR[5]``, 0.803 ns against 0.595 ns), and
+                 capacitance on 6 pins at the slow corner (worst 326 fF against
+                 300 fF) and on 2 SRAM outputs at typical (69 fF against 64 fF)
+Routing check    Min Area markers on Metal2 (16,994), Metal3 (1,856) and Metal4
+                 (625) and 3 Metal2 spacing markers, a floor since the checker
+                 stops near 10,000 markers in each half of the die. The repair
+                 stage's detailed routes lost the router's patch shapes.
+DRC              8 M2.a and 10 M2.b markers near y = 1,195 µm, most likely from the
+                 same missing patches (not confirmed)
+Mutants          24 of 30 mutants caught over all modules, with 85% needed.
+                 Five survivors change nothing at the ports, and one needs an FMA
+                 cancellation that no bench case reaches.
+================ ==================================================================
+
+The kit's extra DRC rules were not run on r09's layout. Dynamic IR drop and
+current density were not analysed. The access to the VSS pins (4.1) is not
+an item of the pending list.

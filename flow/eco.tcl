@@ -433,67 +433,115 @@ proc repair_extracted_electrical {} {
 }
 
 # -----------------------------------------------------------------------------
-# Buffer chains left by earlier repairs
+# Weak drivers of long routed nets
 # -----------------------------------------------------------------------------
 
-# repair_timing can string rebuffer cells one after another on a side path
-# and then fail on it: the clean rebuild's global route held a chain of 14
-# sg13g2_buf_1 cells (1.4 ns) on its worst path. Each rebuffer cell that
-# drives a single buffer, or is driven by a buffer that drives only it, is
-# removed, and the round's setup repair buffers those nets afresh.
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
+# Some long nets carry three times their estimated capacitance once routed
+# (run r10: a buf_1 driving 277 fF at 1.74 ns of slew, a nand2_2 driving
+# 238 fF, 0.30 ns short on u_regs.entry_data), and the setup repair, which
+# re-estimates every net that it touches, then sees them as fixed. Before
+# that repair, each driver of a routed net whose extracted slew exceeds
+# driver_slew_target, on a path within driver_slack_window of the limit,
+# takes the strongest drive of its own function, or a buffer beside it
+# where the function has no stronger cell.
+set driver_slew_target  0.6
+set driver_slack_window 0.3
+set driver_buffer       sg13g2_buf_8
 
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
   }
-  if {[llength $loads] == 1 && ![llength [$net getBTerms]]} {
-    return [lindex $loads 0]
-  }
-  return ""
-}
-
-proc remove_buffer_chains {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} {
+  set best ""
+  set best_drive $drive
+  foreach cell [get_lib_cells -quiet ${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]} {
       continue
     }
-    set in_net ""
-    set out_net ""
-    foreach iterm [$inst getITerms] {
+    if {$other > $best_drive && $other <= 8 && ![dont_used $name]} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc dont_used {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repair_slow_drivers {} {
+  set block [ord::get_db_block]
+  set checked 0
+  set resized 0
+  set buffered 0
+  set fixes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] isBlock]} {
+      continue
+    }
+    incr checked
+    set pin [timer_pin $driver]
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slew] || ![string is double -strict $slack]} {
+      continue
+    }
+    if {$slew > $::driver_slew_target && $slack < $::driver_slack_window} {
+      lappend fixes [list $driver $net $slew $slack]
+    }
+  }
+  # Buffers first: inserting one after a cell swap stops on EST-0104.
+  set swaps {}
+  foreach fix $fixes {
+    lassign $fix driver net slew slack
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger ne ""} {
+      lappend swaps [list $inst $master $stronger $slew $slack]
+      continue
+    }
+    set box [$driver getBBox]
+    set members {}
+    foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set in_net [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        set out_net [$iterm getNet]
+        lappend members [list [$box xCenter] [$box yCenter] $iterm]
       }
     }
-    if {$in_net in {"" NULL} || $out_net in {"" NULL}} {
-      continue
-    }
-    set chained 0
-    set load [single_load $out_net]
-    if {$load ne "" && [is_buffer [$load getInst]]} {
-      set chained 1
-    }
-    foreach iterm [$in_net getITerms] {
-      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]] && [single_load $in_net] ne ""} {
-        set chained 1
-      }
-    }
-    if {$chained} {
-      lappend names [$inst getName]
+    if {[llength $members]} {
+      insert_group_buffer $::driver_buffer $members eco_drvbuf
+      incr buffered
+      utl::info FLW 981 [format "%s: %s buffered beside its output (slew %.2f ns, slack %.3f ns)" \
+        [$inst getName] $master $slew $slack]
     }
   }
-  utl::info FLW 979 "[llength $names] chained rebuffer cells removed"
-  if {[llength $names]} {
-    remove_buffers {*}$names
+  foreach swap $swaps {
+    lassign $swap inst master stronger slew slack
+    replace_cell [$inst getName] $stronger
+    incr resized
+    utl::info FLW 980 [format "%s: %s to %s (slew %.2f ns, slack %.3f ns)" \
+      [$inst getName] $master $stronger $slew $slack]
   }
+  utl::info FLW 982 "$checked routed nets checked; $resized drivers resized, $buffered buffered"
 }
 
 # -----------------------------------------------------------------------------
@@ -579,7 +627,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Slew and capacitance misses that the extracted parasitics show, then
   # those of the resizer's own estimates, then fanout, setup and hold
   repair_extracted_electrical
-  remove_buffer_chains
+  repair_slow_drivers
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -337,3 +337,9 @@ ir-map:
 	mkdir -p $(POST_REPORTS)
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir --scale-mv 7 --png $(POST_REPORTS)/htd_ir.png \
 	  --hotspots $(POST_REPORTS)/hotspots.tcl --run $(SIGNOFF_OUT)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+include flow/views.mk

@@ -37,4 +37,9 @@ r09   d931a49    repair on    −0.046   −0.134    +0.048   n/a       18   52.
                  database,                                                            patches lost (routing
                  sign-off                                                             check); fresh-session
                                                                                       detailed route next
+r10   bb4a1b8    repair round −0.299   −1.457    +0.057   n/a       0    r09's        patches kept (142,496);
+                 on r09's                                                database     routing and DRC clean;
+                 database,                                                            electrical 1 pin; setup
+                 trial                                                                lost on long nets, so weak
+                 sign-off                                                             drivers are strengthened
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================

@@ -124,7 +124,6 @@ proc extract_and_read {name} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  estimate_parasitics -placement
   foreach corner $::corners {
     set scale [dict get $::capacitance_scale $corner]
     set copy $::env(RESULTS_DIR)/${name}_$corner.spef
@@ -143,10 +142,21 @@ proc extract_and_read {name} {
     if {!$found} {
       utl::error FLW 968 "no '*C_UNIT 1 PF' line in $spef"
     }
-    read_spef -corner $corner $copy
-    file delete $copy
+    lappend ::spef_copies $copy
+  }
+  read_extracted $name
+}
+
+# Every net estimated, then the extracted values of the routed nets at each
+# corner. Reading them again after a cell swap brings the estimator back to
+# a consistent state.
+proc read_extracted {name} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
   }
 }
+set ::spef_copies {}
 
 # -----------------------------------------------------------------------------
 # State of cells, to find what a round changed
@@ -476,11 +486,9 @@ proc dont_used {name} {
   return 0
 }
 
-proc repair_slow_drivers {} {
+proc find_slow_drivers {} {
   set block [ord::get_db_block]
   set checked 0
-  set resized 0
-  set buffered 0
   set fixes {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -509,39 +517,49 @@ proc repair_slow_drivers {} {
       lappend fixes [list $driver $net $slew $slack]
     }
   }
-  # Buffers first: inserting one after a cell swap stops on EST-0104.
-  set swaps {}
+  utl::info FLW 982 "$checked routed nets checked, [llength $fixes] weak drivers"
+  return $fixes
+}
+
+# The stronger drive where the function has one; returns the drivers left
+# for a buffer.
+proc swap_slow_drivers {fixes} {
+  set left {}
+  set ::driver_swaps 0
   foreach fix $fixes {
     lassign $fix driver net slew slack
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     set stronger [stronger_master $master]
-    if {$stronger ne ""} {
-      lappend swaps [list $inst $master $stronger $slew $slack]
+    if {$stronger eq ""} {
+      lappend left $fix
       continue
     }
+    replace_cell [$inst getName] $stronger
+    incr ::driver_swaps
+    utl::info FLW 980 [format "%s: %s to %s (slew %.2f ns, slack %.3f ns)" \
+      [$inst getName] $master $stronger $slew $slack]
+  }
+  return $left
+}
+
+proc buffer_slow_drivers {fixes} {
+  foreach fix $fixes {
+    lassign $fix driver net slew slack
+    set inst [$driver getInst]
     set box [$driver getBBox]
     set members {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$driver getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lappend members [list [$box xCenter] [$box yCenter] $iterm]
       }
     }
     if {[llength $members]} {
       insert_group_buffer $::driver_buffer $members eco_drvbuf
-      incr buffered
       utl::info FLW 981 [format "%s: %s buffered beside its output (slew %.2f ns, slack %.3f ns)" \
-        [$inst getName] $master $slew $slack]
+        [$inst getName] [[$inst getMaster] getName] $slew $slack]
     }
   }
-  foreach swap $swaps {
-    lassign $swap inst master stronger slew slack
-    replace_cell [$inst getName] $stronger
-    incr resized
-    utl::info FLW 980 [format "%s: %s to %s (slew %.2f ns, slack %.3f ns)" \
-      [$inst getName] $master $stronger $slew $slack]
-  }
-  utl::info FLW 982 "$checked routed nets checked; $resized drivers resized, $buffered buffered"
 }
 
 # -----------------------------------------------------------------------------
@@ -620,6 +638,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   set cells_before [placed_cells]
 
+  # Weak drivers first, since a cell swap leaves the estimator inconsistent
+  # (EST-0104) until the parasitics are read again.
+  set slow_drivers [swap_slow_drivers [find_slow_drivers]]
+  if {$::driver_swaps} {
+    read_extracted ${output}_round$round
+  }
+
   # Clock tree: fanout, then slew at the sinks
   split_clock_fanout
   repair_clock_slew
@@ -627,7 +652,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Slew and capacitance misses that the extracted parasitics show, then
   # those of the resizer's own estimates, then fanout, setup and hold
   repair_extracted_electrical
-  repair_slow_drivers
+  buffer_slow_drivers $slow_drivers
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -703,6 +728,7 @@ if {$unchanged} {
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
   utl::info FLW 969 "$input copied to $output unchanged"
+  file delete {*}$::spef_copies
   exit
 }
 
@@ -720,3 +746,4 @@ utl::info FLW 970 "[patch_count] router patch shapes in $output.odb"
 
 extract_and_read ${output}_final
 eco_report "after the last round"
+file delete {*}$::spef_copies

@@ -85,9 +85,12 @@ $(GOOD): $(BUILD)/netlist.v $(TB) $(CELLS) $(SRAM_SIZES) $(GOOD_CORES)
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(CELLS) $(SRAM_SIZES) $(GOOD_CORES) \
 	  $(BUILD)/netlist.v $(TB) > $(BUILD)/build_good.log 2>&1 || { tail -n 20 $(BUILD)/build_good.log; exit 1; }
 
+# Gate optimization is off for the planted models, since Verilator 5.046
+# stops in it (V3Gate internal error) on the planted two-port model with
+# some netlists.
 $(PLANTED): $(BUILD)/netlist.v $(TB) $(CELLS) $(SRAM_SIZES) $(PLANTED_CORES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(CELLS) $(SRAM_SIZES) $(PLANTED_CORES) \
+	$(VERILATOR) $(VERILATOR_FLAGS) -fno-gate --Mdir $(@D) $(CELLS) $(SRAM_SIZES) $(PLANTED_CORES) \
 	  $(BUILD)/netlist.v $(TB) > $(BUILD)/build_planted.log 2>&1 || { tail -n 20 $(BUILD)/build_planted.log; exit 1; }
 
 # -----------------------------------------------------------------------------

@@ -18,9 +18,10 @@ and scan ports sit on the south edge. The ports and their protocols are
 given in the interface document (htd block: interfaces), and the grid is
 derived in the specification (htd block: specification), section 8.
 
-Figures that a later run can change are given for run r09, the latest
-sign-off run, in tables that the next run record can update. r09 is not
-signed off (section 10).
+Figures that a later run can change are given for run r09, in tables that
+a later run record can update. The latest sign-off run is r12, whose main
+figures stand in the project's README. Neither run is signed off
+(section 10).
 
 2 Outline
 =========
@@ -379,30 +380,19 @@ see the following.
 10 Known limitations
 ====================
 
-The block is not signed off. The r09 sign-off run ended with SIGNOFF FAIL,
-and the items below stand open in the project's pending list at r09.
+The block is not signed off. The r12 sign-off run met setup and hold in
+every mode and corner, and the items below stand open in the project's
+pending list.
 
 ================ ==================================================================
-Item             Open at r09
+Item             Open at r12
 ================ ==================================================================
-Setup            −0.046 ns at the slow corner in func and mbist mode, 5 endpoints,
-                 TNS −0.134 ns, from the LIB read register to the FMA operand
-                 registers (``u_lib.rdata[50]`` to ``u_inv.operand_a[18]``)
-Electrical       slew at the slow corner on 4 SRAM BIST address pins (worst
-                 ``u_inv3`` ``A_BIST_ADDR[5]``, 0.803 ns against 0.595 ns), and
-                 capacitance on 6 pins at the slow corner (worst 326 fF against
-                 300 fF) and on 2 SRAM outputs at typical (69 fF against 64 fF)
-Routing check    Min Area markers on Metal2 (16,994), Metal3 (1,856) and Metal4
-                 (625) and 3 Metal2 spacing markers, a floor since the checker
-                 stops near 10,000 markers in each half of the die. The repair
-                 stage's detailed routes lost the router's patch shapes.
-DRC              8 M2.a and 10 M2.b markers near y = 1,195 µm, most likely from the
-                 same missing patches (not confirmed)
-Mutants          24 of 30 mutants caught over all modules, with 85% needed.
-                 Five survivors change nothing at the ports, and one needs an FMA
-                 cancellation that no bench case reaches.
+Electrical       ``u_inv1`` ``A_DOUT[35]`` carries 64.13 fF against its 64 fF
+                 limit at the slow corner
+Die aspect goal  the locked goal names figures that sign-off does not measure;
+                 the die's aspect is 1.500, inside the goal
 ================ ==================================================================
 
-The kit's extra DRC rules were not run on r09's layout. Dynamic IR drop and
+The kit's extra DRC rules were not run on r09's or r12's layout. Dynamic IR drop and
 current density were not analysed. The access to the VSS pins (4.1) is not
 an item of the pending list.

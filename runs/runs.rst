@@ -42,4 +42,13 @@ r10   bb4a1b8    repair round −0.299   −1.457    +0.057   n/a       0    r09
                  database,                                                            electrical 1 pin; setup
                  trial                                                                lost on long nets, so weak
                  sign-off                                                             drivers are strengthened
+r11   2648a29    clean        −0.178   −0.178    +0.031   0         0    52.5%, 5.77  estimates now read −0.021
+                 rebuild,                                                mm² core     ns routed (r08: −1.430);
+                 repair round                                                         round 2 stopped (EST-0104);
+                 1, sign-off                                                          port path timed 0.146 ns
+                                                                                      better by the repair stage
+r12   4cb8bf6    repair round +0.056   0         +0.051   n/a       0    52.5%, 5.77  setup and hold closed; one
+                 2 on r11,                                               mm² core     SRAM output 0.13 fF over its
+                 sign-off                                                             limit; electrical margin next
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
+

@@ -8,85 +8,89 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r09_routed.png)
+![Routed layout](runs/img/r12_routed.png)
 
-The routed layout above (run r09) shows the four macro rows: the inversion
+The routed layout above (run r12) shows the four macro rows: the inversion
 memories on top, the library, correlation and coefficient memories below,
 with the FMA and inversion sequencer in the upper logic band and ingest,
 correlation and scoring in the lower one. Supply nets are hidden.
 
 ## Status
 
-The design is routed through GDS, repaired on its routed database's
-extracted parasitics (run r09, `make eco`), and has been through the whole
-sign-off run again. It is **not signed off**: setup misses by 0.046 ns at
-the slow corner on 5 endpoints, a few pins break the slew and capacitance
-limits, the repaired layout lost the router's minimum-area patches (routing
-check) and has 18 Metal2 DRC markers, and the mutant score is under its
-bar; each miss stands in `signoff/pending` with its figure. Hold, clock
-slew, the TCK fanout and the 16 off-grid pin markers of run r08 are closed. The RTL is frozen at commit d931a49,
-whose `rtl/` is that of 3c0cb54. From there an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The
-design is one flat level, so there is no hierarchy to time flat.
+The design is routed through GDS from a clean rebuild (run r11, `make
+signoff` from an empty build folder) whose wire estimates before routing
+now follow extraction, and repaired on its routed database's extracted
+parasitics in two rounds (r11's first round, r12's second). Run r12's
+sign-off closes setup and hold in every mode and corner, and passes
+routing, DRC, LVS, IR drop, power, mutants and the rest, but it is **not
+signed off**: one SRAM output pin is 0.13 fF over its capacitance limit at
+the slow corner (`u_inv1` `A_DOUT[35]`, 64.13 fF against 64 fF), and the
+locked goal `die_aspect` names figures that sign-off does not measure. Both
+stand in `signoff/pending`. The r12 database is not what `make` now
+rebuilds: its first repair round ran from the repair stage of commit
+2648a29, its second from that of commit 4cb8bf6 (runs/r12_second_round.rst).
+Release 1.0 has not been made, since no `make signoff` from a clean
+checkout has given SIGNOFF PASS yet.
+
+The RTL changed once since its freeze at d931a49: commit c04947a stores
+two entries of INV's coefficient queue, the only ones that any input can
+fill (design review finding T1). The design is one flat level, so there is
+no hierarchy to time flat.
 
 The table gives each target of the specification against what has been
-measured, and the run that measured it. Sign-off figures are from
-`signoff run signoff/htd.toml --record` on run r09's layout.
+measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist −0.046 ns, TNS −0.134 ns, 5 endpoints (LIB read register to the FMA operand registers); typical +1.85 ns, fast +2.63 ns; shift met | r09 sign-off |
-| Hold, every corner | slack ≥ 0 | met at slow, typical and fast in every mode | r09 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r09 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,249 to 1,251 flops, shifted on the final netlist | r09 |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.056 ns, TNS 0; typical +2.011 ns, fast +2.718 ns; shift +2.617 ns slow | r12 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.062 ns slow, +0.067 ns typical, +0.051 ns fast, in every mode | r12 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r12 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,237 flops, shifted on the final netlist | r12 |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization | die 3,016.32 × 2,010.96 µm, core 2,955.84 × 1,950.48 µm, 52.7% routed | r09 |
-| Placed cells | about 31,000 (estimate) | 63,165 synthesized (flat), 83,295 routed with tree, repair and diodes, see doc/spec.rst section 5 | r09 |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.71 mV (0.56%), VSS 6.04 mV (0.50%) at the virus run's 175 mW (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r09 sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 7.0 mW against 114.0 mW of standard-cell power, 6.2% | r09, `tests/power` |
-| Virus power | above sustained | 132.3 mW against 114.0 mW, 1.160 times | r09, `tests/power` |
-| DRC, LVS | clean | DRC: 18 Metal2 markers (8 M2.a, 10 M2.b) near y = 1,195 µm, extra rules not run; routing check: minimum-area markers throughout (the router's patches are missing); LVS clean | r09 sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.5% routed | r12 |
+| Placed cells | about 31,000 (estimate) | 62,603 synthesized (flat), 82,796 routed with tree, repair and diodes, see doc/spec.rst section 5 | r11, r12 |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.61 mV (0.55%), VSS 6.11 mV (0.51%) at the virus run's power (typical corner), so about 0.69% and 0.64% at 1.25 times; no hot spot | r12 sign-off |
+| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 113.9 mW of standard-cell power, 6.1% | r12, `tests/power` |
+| Virus power | above sustained | 131.7 mW against 113.9 mW, 1.157 times | r12, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r12 sign-off |
 
 ## Sign-off
 
-The whole sign-off run on run r09's layout gave these results by check.
+The whole sign-off run on run r12's layout (`signoff run signoff/htd.toml
+--record`, figures in `runs/signoff.csv`) gave these results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, size, structure, rtl | pass | |
-| bench | pass | seven runs and their figures, 11 of 11 items |
-| coverage | pass | 97.6% of lines, 95.7% of branches |
-| mutants | open | 24 of 30 over all modules (85% needed), 17 of 20 in control logic |
+| lock, design, size, structure, rtl, equiv, crossings | pass | |
+| bench | pass | nine runs and their figures, 13 of 13 items |
+| coverage | pass | 97.6% of lines, 95.9% of branches (r11; r12 passed the same bars) |
+| mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts |
-| equiv | pass | with `scan_en` and `test_mode` held at 0 |
-| crossings, constrained, exceptions, sdc, corners, parasitics | pass | |
-| placement, macros, grid, antenna | pass | |
-| power | pass | 175 mW in the virus window (typical corner) |
-| ir | pass | 0.56% on VDD, 0.50% on VSS |
-| lvs | pass | 13 of 13 items |
-| routing | fail | 16,994 Min Area markers on Metal2, 1,856 on Metal3, 625 on Metal4, 3 Metal2 spacing (a floor: the checker stops near 10,000 a half) |
-| drc | fail | 8 M2.a and 10 M2.b markers near y = 1,195 µm; the offgrid markers of r08 are gone |
-| slack | open | setup −0.046 ns slow (5 endpoints, TNS −0.134 ns) in func and mbist; hold +0.048 ns slow, +0.054 typical, +0.053 fast |
-| electrical | open | slew on 4 SRAM BIST address pins (0.803 ns against 0.595), capacitance on 6 pins at slow (326 fF against 300) and 2 SRAM outputs at typical (69 fF against 64) |
-| clocks | pass | clock slew within 150 ps at typical; the run's only failure was the pending row of r08, since removed |
-| record | written | `runs/signoff.csv`, 21 figures of this run |
-| goals | pass | `pixel_cycles` 482, `filter_latency_cycles` 273,176 |
+| placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
+| power | pass | 174.3 mW in the virus window (typical corner) |
+| ir | pass | 0.55% on VDD, 0.51% on VSS |
+| drc, lvs | pass | kit deck clean; 13 of 13 LVS items |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.056 ns and hold +0.051 ns at worst |
+| electrical | fail | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner |
+| goals | open | `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area met; `die_aspect` errors (pending) |
+| record | written | 21 figures |
 
-The run's verdict was SIGNOFF FAIL with 23 checks passed. Its slack and
-clocks failures included the pending rows of r08's hold and clock-slew
-misses, under which nothing failed any more; those rows are removed.
+The run's verdict was SIGNOFF FAIL with 27 checks passed, failed on
+electrical alone. Run r11, the clean rebuild's first repair round, had
+missed setup by 0.178 ns on one port path and passed electrical; its
+record is runs/r11_clean_rebuild.rst.
 
 The project's own checks ran on the same final netlist and layout.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains, 1,249 to 1,251 flops, two captures |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.2% of sustained, virus 1.160 times sustained, 99.9% of pins annotated |
-| Utilization and floorplan | `make final-floorplan-check` | 52.7% (53 ± 3% allowed), floorplan targets met |
-| IR map | `make ir-map` | `runs/img/r09_ir.png`, no region over the limit |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,237 flops, two captures (r11 and r12) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r11 and r12) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r11 and r12) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.157 times sustained, 99.9% of pins annotated (r12; r11 the same to 0.1 mW) |
+| Utilization and floorplan | floorplan check on the final database | 52.5% (53 ± 3% allowed), floorplan targets met (r11 and r12) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r12_ir.png`: worst VDD 6.61 mV at (783, 798) µm, VSS 6.11 mV at (739, 794) µm, no region over the 19.2 mV criterion (r12) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
@@ -98,7 +102,9 @@ case in `make`) that plants a bad input and passes only when the check fails.
 | doc/spec.rst | specification: numerics, units, memories, clocks, floorplan, budgets |
 | doc/interface.rst | ports, packets, registers, resets, TAP and MBIST |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/integration.rst | outline, pins, supplies, clocks, resets, port budgets and test access for the chip |
 | runs/runs.rst | table of flow runs, with a record of each beside it |
+| runs/rc_correlation.rst | the flow's wire estimates against extraction, before and after `flow/set_rc.tcl` |
 
 ## Layout of the repository
 
@@ -126,9 +132,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis through global placement, the flow and floorplan checks, the picture |
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
-| `make eco` | two rounds of design-rule, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route, then the final report and GDS (`flow/eco.tcl`) |
+| `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, the project's own checks and the whole sign-off run, then the IR map (hours) |
+| `make signoff` | all of the above, then the whole sign-off run (`--record`) beside the project's own checks and the picture, then the IR map (hours) |
+| `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
+| `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
 | `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model test, the flow through global placement and `signoff --early` on the placed database |
 
@@ -138,45 +146,61 @@ go to `build/`, which may be a link to a cache folder.
 The hot-spot stage (`flow/hotspot.tcl`) adds TopMetal1 straps with via
 stacks to the rails, and pads clock buffers, in the regions that
 `flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
-sign-off run's IR results. The virus run's drop is within its limit, so the
-list is empty and the stage leaves the grid as built.
+sign-off run's IR results, by the criterion of the specification's
+section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
+drop of r12's virus run is 6.61 mV on VDD and 6.11 mV on VSS, 12.6 mV and
+13.1 mV inside the criterion (r11: 6.60 and 6.11 mV). The list is empty,
+so the stage leaves the grid as built, and the IR maps before and after
+it are the same grid, `runs/img/r12_ir.png` (r11's is
+`runs/img/r11_ir.png`). In r11 the stage padded no clock buffer, and
+setup and hold on the flow's estimates read −0.409 ns and +0.050 ns both
+before and after it.
 
 ## Verification
 
-The testbench has seven runs (`sustained`, `virus`, `idle`, `packets`,
-`library`, `resets`, `tap`), all passing on the RTL in about 43 s of
-simulation, and on the synthesized and final netlists from random and
-all-ones starts (sign-off's gatesim, run r09), with every score packet and
-notice predicted bit for bit by the reference model. The runs reach 97.6%
-of the RTL's lines and 95.7% of its branches (CI, 90% needed). The mutant
-check catches 24 of 30 mutants over all modules (85% needed) and 17 of 20
-in control logic (70% needed). Of the six survivors over all modules, five
-change nothing that the ports can show: an unused entry of the coefficient
-queue, the library's clock-gate linger timer, the INV3 all-ones compare
-(only a memory fault exercises it), the clock gates' test enable in test
-mode, and a sample counter's reset, which the first packet header
-overwrites. The sixth needs an FMA result that cancels to 2⁻³² of its
-product, which no bench case has reached.
+The testbench has nine runs (`sustained`, `virus`, `idle`, `packets`,
+`library`, `resets`, `tap`, `cancel`, `testmode`), all passing on the RTL,
+and on the synthesized and final netlists from random and all-ones starts
+(sign-off's gatesim, runs r11 and r12), with every score packet and notice
+predicted bit for bit by the reference model. `cancel` drives an OSP
+projection that cancels to about 2⁻³² of the FMA product, and `testmode`
+holds `test_mode` high with `scan_en` low and checks that ingest's clock
+gate stays open. The runs reach 97.6% of the RTL's lines and 95.9% of its
+branches (r11, 90% needed). The mutant check catches 27 of 30 mutants over
+all modules (85% needed) and 17 of 20 in control logic (70% needed), in CI
+and in r11's sign-off. The three survivors over all modules change nothing
+that the ports can show: the library's clock-gate linger timer (the
+specification states no linger, so no bench assertion checks it), the INV3
+all-ones compare (only a memory fault exercises it, and the bench may not
+force one inside the design), and a sample counter's reset, which the
+first packet header overwrites. An earlier survivor, an entry of INV's
+coefficient queue that no input sequence can fill, was a design review
+finding (T1): the queue now stores the two entries that can be filled.
 
 ## Open items
 
-Items not met yet stand in `signoff/pending`, with their figures:
+Items not met stand in `signoff/pending`, with their figures:
 
 | Item | Figure | Cause |
 |---|---|---|
-| mutants over all modules | 24 of 30 (85% needed) | five survivors invisible at the ports, one unreached FMA corner |
-| setup | −0.046 ns, 5 endpoints, slow corner | the repair stage's second round reached +0.074 ns on its estimates for the nets it changed, and −0.046 ns once they were routed and extracted |
-| electrical | slew on 4 SRAM BIST address pins, capacitance on 6 pins (slow) and 2 SRAM outputs (typical) | the repair stage's `repair_design` left these nets although its extraction shows them; the likely cause, not confirmed, is that it judges each net on its own placement estimate |
-| routing | Min Area markers on Metal2 to Metal4 throughout (16,994 on Metal2 and more) | the repair stage's detailed routes kept none of the router's 142,640 patch shapes that run r08's database holds; why is not found yet |
-| drc | 8 M2.a and 10 M2.b markers near y = 1,195 µm | likely the same missing patches, not confirmed |
+| electrical | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner, every mode (r12) | the repair stage reads only pins already over a limit from its extraction, so a pin just under its limit can pass it after the round's fresh detailed route; in r12's round this pin was not over |
+| goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors; the lock is not the project's to edit |
 
-The size of the design is 2.0 times the planned 31,000 cells (63,165 cells
-synthesized), 1.9% above the 62,000 that the locked limits give as a
-ceiling; sign-off's size check passes. The specification's unit table
-gives the measured size and the reason. The next work is the repair
-stage's detailed route in a session of its own (the flow's own step, which
-kept the patches in run r08), a third repair round with a buffer beside
-each pin that the extraction shows over its slew or capacitance limit (as
-the stage does for clock pins), and corner-scaled wire capacitance in the
-flow's estimates before routing, so that the repair before routing aims at
-what sign-off reads.
+Other open points, outside the pending list:
+
+- `make` does not rebuild r12's database from the committed files: the
+  repair stage changed between its two rounds (commit 4cb8bf6 after the
+  clean rebuild's second round stopped on EST-0104), so the next
+  `make signoff` reruns both rounds.
+- The repair stage times the port budgets with three corners in one
+  session, and read r11's worst port path 0.146 ns better than sign-off
+  does (runs/r11_clean_rebuild.rst). r12 passed with 0.177 ns on that path.
+- The repair stage's electrical repair should aim inside the limits, as
+  its setup repair does, so that a fresh route cannot push a pin over.
+- The clock-gate linger timer has no bench assertion, since the
+  specification states no linger; its mutant survives.
+- The hand-off views (`make views`) were built and checked on run r09's
+  database only; none are committed, and `signoff/htd.toml` lists no
+  `[[rebuilt]]` view yet.
+- The kit's extra DRC rules, dynamic IR drop and current density were not
+  run.

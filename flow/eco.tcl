@@ -442,6 +442,92 @@ proc repair_extracted_electrical {} {
   utl::info FLW 976 "[llength $misses] slew and capacitance misses on extracted parasitics, $added buffers"
 }
 
+# Macro outputs near their capacitance limit. The timer's violator list
+# leaves macro output pins out: on run r12's database the worst capacitance
+# check was u_inv1.u_macro/A_DOUT[35] at 64.13 fF against 64 fF at the slow
+# corner, yet report_check_types -violators and the violation count gave
+# none, and sign-off failed on it. Rerouting also moves a net's capacitance
+# by a few percent. So each macro output net is read here directly, at
+# every corner, and one whose capacitance exceeds its limit less cap_margin
+# percent gets a buffer beside the pin, which takes all its loads. The limit
+# is the smallest max_capacitance in the macro's Liberty views.
+proc macro_cap_limits {} {
+  set limits [dict create]
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      dict set masters [[$inst getMaster] getName] 1
+    }
+  }
+  foreach master [dict keys $masters] {
+    set files 0
+    foreach var {SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES} {
+      foreach file $::env($var) {
+        if {![string match ${master}_* [file tail $file]]} {
+          continue
+        }
+        incr files
+        set in [open $file r]
+        set text [read $in]
+        close $in
+        foreach {all value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text] {
+          set farad [expr {$value * 1e-12}]
+          if {![dict exists $limits $master] || $farad < [dict get $limits $master]} {
+            dict set limits $master $farad
+          }
+        }
+      }
+    }
+    if {$files != 3 || ![dict exists $limits $master]} {
+      utl::error FLW 983 "$master: $files Liberty views found, limit [expr {[dict exists $limits $master] ? "read" : "not found"}]"
+    }
+  }
+  return $limits
+}
+
+proc repair_macro_output_load {} {
+  set limits [macro_cap_limits]
+  set fraction [expr {1.0 - $::cap_margin / 100.0}]
+  set checked 0
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set limit [dict get $limits [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr checked
+      set timer_net [get_nets -of_objects [timer_pin $iterm]]
+      set load 0.0
+      foreach corner $::corners {
+        set load [expr {max($load, [sta::Net_capacitance $timer_net [sta::find_scene $corner] max])}]
+      }
+      if {$load <= $fraction * $limit} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set members {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend members [list [$box xCenter] [$box yCenter] $other]
+        }
+      }
+      if {![llength $members]} {
+        continue
+      }
+      insert_group_buffer $::electrical_buffer $members eco_capbuf
+      incr added
+      utl::info FLW 984 [format "%s/%s: %.1f fF against %.1f fF, one buffer beside the pin" \
+        [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+    }
+  }
+  utl::info FLW 985 "$checked macro output nets checked, $added buffered"
+}
+
 # -----------------------------------------------------------------------------
 # Weak drivers of long routed nets
 # -----------------------------------------------------------------------------
@@ -652,6 +738,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Slew and capacitance misses that the extracted parasitics show, then
   # those of the resizer's own estimates, then fanout, setup and hold
   repair_extracted_electrical
+  repair_macro_output_load
   buffer_slow_drivers $slow_drivers
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

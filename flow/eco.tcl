@@ -350,8 +350,49 @@ proc pin_member {iterm} {
   return [list [$box xCenter] [$box yCenter] $iterm]
 }
 
+# Drivers near their capacitance limit. Each round routes every net again,
+# and the fresh route moves a net's capacitance by a few percent: on run
+# r12's database, u_inv1.u_macro/A_DOUT[35] passed the stage and then read
+# 64.13 fF against 64 fF in sign-off, and nine cell outputs stood above 90%
+# of their limit (score_strip[4], a flop output, at 297 fF against 300 fF).
+# So every driver pin whose extracted capacitance, at any corner loaded,
+# exceeds its limit less near_cap_margin percent is repaired as a miss. The
+# timer lists every pin with its limit, capacitance and slack, worst slack
+# first; four digits of pF resolve 0.1 fF.
+set near_cap_margin 10
+
+proc near_limit_misses {} {
+  set fraction [expr {1.0 - $::near_cap_margin / 100.0}]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 10000000 -digits 4
+  set text [sta::redirect_string_end]
+  set listed 0
+  set misses {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max capacitance" || [regexp {^-+$} $line] ||
+        [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} \
+        $line -> pin limit value slack state]} {
+      incr listed
+      if {$state eq "MET" && $limit > 0 && $value > $fraction * $limit} {
+        lappend misses [list cap $pin $limit $value]
+      }
+      continue
+    }
+    utl::error FLW 986 "line not understood in the capacitance listing: '$line'"
+  }
+  if {$listed == 0} {
+    utl::error FLW 987 "the capacitance listing names no pin"
+  }
+  utl::info FLW 988 "$listed driver pins read, [llength $misses] within $::near_cap_margin% of their capacitance limit"
+  return $misses
+}
+
 proc repair_extracted_electrical {} {
-  set misses [electrical_misses]
+  set misses [concat [electrical_misses] [near_limit_misses]]
   set done {}
   set added 0
   foreach miss $misses {

@@ -10,7 +10,8 @@ Each row is one flow run that decided something, with its record beside this
 file. Timing is setup at the slow corner (1.08 V, 125 C) in func mode with
 placement parasitics and ideal clocks until a clock tree is built, and
 sign-off's figure on extracted parasitics from r07 on. Hold is at the
-same corner. Overflow is the global placer's share of overflowed tiles (r01)
+same corner. Run r13's figures are the repair stage's reading of its routed
+database before repair, since sign-off did not run on it. Overflow is the global placer's share of overflowed tiles (r01)
 or its final weighted congestion (r02) until global routing is run.
 
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
@@ -50,5 +51,10 @@ r11   2648a29    clean        −0.178   −0.178    +0.031   0         0    52.
 r12   4cb8bf6    repair round +0.056   0         +0.051   n/a       0    52.5%, 5.77  setup and hold closed; one
                  2 on r11,                                               mm² core     SRAM output 0.13 fF over its
                  sign-off                                                             limit; electrical margin next
+r13   c3a9234    clean        −0.021   n/a       −0.035   0         n/a  as r11       12 threads repeat r11 to the
+                 rebuild to                                                           routed database (90 min);
+                 repair round                                                         13 drivers near their limit
+                 1 (stopped)                                                          and 6 SRAM outputs buffered;
+                                                                                      stopped in round 1's route
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

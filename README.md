@@ -32,6 +32,16 @@ rebuilds: its first repair round ran from the repair stage of commit
 Release 1.0 has not been made, since no `make signoff` from a clean
 checkout has given SIGNOFF PASS yet.
 
+Run r13 (runs/r13_rebuild_near_limit.rst) is `make signoff NUM_CORES=12`
+from an empty build folder with the repair stage of commit c3a9234, which
+repairs every driver within 10% of its capacitance limit and buffers SRAM
+outputs within 20%. It reproduced run r11's routed database on 12 threads
+(141,911 router patches, setup −0.021 ns and hold −0.035 ns on the stage's
+extraction) in about 90 minutes, and its first repair round buffered 13
+drivers near or over their limit and six SRAM outputs. The session ended
+during that round's detailed route, so r13 has no sign-off verdict, and
+the table below stays that of r12.
+
 The RTL changed once since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can
 fill (design review finding T1). The design is one flat level, so there is
@@ -183,7 +193,7 @@ Items not met stand in `signoff/pending`, with their figures:
 
 | Item | Figure | Cause |
 |---|---|---|
-| electrical | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner, every mode (r12) | the repair stage reads only pins already over a limit from its extraction, so a pin just under its limit can pass it after the round's fresh detailed route; in r12's round this pin was not over |
+| electrical | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner, every mode (r12) | the repair stage of r12 read only pins already over a limit, so a pin just under its limit passed it and then crossed it after the round's fresh detailed route; the stage now repairs drivers within 10% of their limit (commit c3a9234, run r13), which sign-off has not yet judged |
 | goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors; the lock is not the project's to edit |
 
 Other open points, outside the pending list:
@@ -192,11 +202,15 @@ Other open points, outside the pending list:
   repair stage changed between its two rounds (commit 4cb8bf6 after the
   clean rebuild's second round stopped on EST-0104), so the next
   `make signoff` reruns both rounds.
+- The near-limit repair splits a one-load net into one buffered group
+  beside its load, which takes the load pin but not the wire off the
+  driver (`place25717/X` in r13's first round, 278 fF against 300 fF);
+  such a driver should be upsized instead.
 - The repair stage times the port budgets with three corners in one
   session, and read r11's worst port path 0.146 ns better than sign-off
   does (runs/r11_clean_rebuild.rst). r12 passed with 0.177 ns on that path.
-- The repair stage's electrical repair should aim inside the limits, as
-  its setup repair does, so that a fresh route cannot push a pin over.
+- The repair stage's electrical repair aims 10% inside the capacitance
+  limits since commit c3a9234, but not inside the slew limits.
 - The clock-gate linger timer has no bench assertion, since the
   specification states no linger; its mutant survives.
 - The hand-off views (`make views`) were built and checked on run r09's

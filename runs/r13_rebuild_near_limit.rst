@@ -30,7 +30,7 @@ Tree              4
 Hot-spot stage    4        0 straps, 0 via stacks, 0 clock buffers (no region)
 Global route      12       no overflow, 6,479,546 µm of wire (as r11)
 Detailed route    53       with fill; 0 antenna violations after repair
-Repair round 1    over 60  see section 2
+Repair round 1    75       see sections 2 and 3
 ================= ======== ====================================================
 
 Through detailed routing the result is that of run r11, which ran on 8
@@ -70,21 +70,40 @@ One of the 13, ``place25717/X`` with a single load, was split into one
 group: a buffer at that load takes the driver's load pin but not its wire,
 so the driver's capacitance barely falls. This is a weakness of the
 repair's group rule for one-load nets; whether it leaves that driver near
-its limit was not read (section 3).
+its limit was not read.
 
 The round then swapped or buffered 14 weak drivers, repaired setup on its
 estimates (the resizer's table read -0.236 ns at its start and +0.110 ns at
 its end, against the round's 0.10 ns margin), and inserted 45 hold buffers;
 240 cells were new, resized or moved, and 82,531 nets were routed again.
 
-3 Not run
+3 Round 1 result
+================
+
+The round took 75 minutes on 12 threads (15:45 to 17:00), the detailed
+route of every net included, and wrote 142,032 router patches. Its own
+final report, on its extraction at the three corners, read::
+
+   [INFO FLW-0970] 142032 router patch shapes in 6_0_eco1.odb
+   [INFO FLW-0961] slow: setup -0.027 ns, hold 0.054 ns
+   [INFO FLW-0961] typ: setup 1.908 ns, hold 0.055 ns
+   [INFO FLW-0961] fast: setup 2.770 ns, hold 0.001 ns
+   tns max -0.027
+   fanout34914/X                             8      9        (VIOLATED)
+
+The same report lists no slew or capacitance violator. Setup is 0.027 ns
+short at the slow corner (TNS -0.027 ns, one endpoint), one buffer drives
+nine loads against the fanout limit of eight, and hold at the fast corner
+is +0.001 ns; the second round, aimed 0.20 ns past the setup limit, is
+there for these. Run r12's round read -0.032 ns of setup on r11's
+first-round database.
+
+4 Not run
 =========
 
-The round's routed result was not read before the session ended: the
-detailed route of the 82,531 nets was in progress. The second round, the
-flow's final report and GDS, ``signoff run signoff/htd.toml --record`` and
-the own checks did not run on this build, so the figures of the README
-remain those of run r12. A ``make signoff`` from an empty folder takes about
-90 minutes to the routed database on 12 threads, and each repair round over
-an hour, so the whole chain needs about five hours.
-
+The second round was running when the session ended. The flow's final
+report and GDS, ``signoff run signoff/htd.toml --record`` and the own
+checks did not run on this build, so the figures of the README remain
+those of run r12. A ``make signoff`` from an empty folder takes about 90
+minutes to the routed database on 12 threads and 75 minutes for each
+repair round, so the whole chain, with sign-off, needs about five hours.

@@ -54,7 +54,8 @@ r12   4cb8bf6    repair round +0.056   0         +0.051   n/a       0    52.5%, 
 r13   c3a9234    clean        −0.021   n/a       −0.035   0         n/a  as r11       12 threads repeat r11 to the
                  rebuild to                                                           routed database (90 min);
                  repair round                                                         13 drivers near their limit
-                 1 (stopped)                                                          and 6 SRAM outputs buffered;
-                                                                                      stopped in round 1's route
+                 1 (stopped                                                           and 6 SRAM outputs buffered;
+                 in round 2)                                                          round 1 read −0.027 ns setup,
+                                                                                      +0.001 ns fast hold
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -38,9 +38,11 @@ repairs every driver within 10% of its capacitance limit and buffers SRAM
 outputs within 20%. It reproduced run r11's routed database on 12 threads
 (141,911 router patches, setup −0.021 ns and hold −0.035 ns on the stage's
 extraction) in about 90 minutes, and its first repair round buffered 13
-drivers near or over their limit and six SRAM outputs. The session ended
-during that round's detailed route, so r13 has no sign-off verdict, and
-the table below stays that of r12.
+drivers near or over their limit and six SRAM outputs, and read setup
+−0.027 ns at the slow corner and hold +0.001 ns at the fast corner on its
+own extraction, with no slew or capacitance violator. The session ended
+during the second round, so r13 has no sign-off verdict, and the table
+below stays that of r12.
 
 The RTL changed once since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can

@@ -306,16 +306,18 @@ $(ECO_DIR)/reports/htd_final.png: $(ECO_STAMPS)/eco.done scripts/layout_image.tc
 # -----------------------------------------------------------------------------
 
 # The whole sign-off run and the project's own checks of the final netlist
-# and layout. Hours of work, so it stays out of CI.
+# and layout. Hours of work, so it stays out of CI. The hand-off views are
+# built first, since sign-off compares the committed abstract and timing
+# models with them ([[rebuilt]] in signoff/htd.toml).
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run own-checks final-floorplan-check ir-map
 
 signoff: eco
-	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image || status=$$?; \
+	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image check-views || status=$$?; \
 	  $(MAKE) ir-map; exit $$status
 
-signoff-run: $(ECO_STAMPS)/eco.done
+signoff-run: $(ECO_STAMPS)/eco.done views
 	signoff run -j $(NUM_CORES) signoff/htd.toml --record
 
 own-checks: final-floorplan-check

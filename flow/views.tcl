@@ -57,16 +57,101 @@ proc read_mode_sdc {mode read_parasitics} {
 if {$kind eq "physical"} {
   read_db $odb
 
-  # Every occupied layer is one obstruction over the block, so that chip
-  # routing never enters it. The supply pins stay on TopMetal2.
+  # Metal1 to Metal5 hold the cells' and the signals' wires: each is one
+  # obstruction over the block, so that chip routing never enters them.
+  # TopMetal1 and TopMetal2 hold only the block's supply ring and straps:
+  # they are obstructed by those shapes alone, cut back where a supply pin
+  # lies, so that the chip may route over the block between the straps and
+  # reach the supply pins on TopMetal2.
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef.tmp
-  set in  [open $folder/$design.lef.tmp r]
+  set in [open $folder/$design.lef.tmp r]
+  set text [read $in]
+  close $in
+  file delete $folder/$design.lef.tmp
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> body]} {
+    error "no OBS section in the abstract"
+  }
+  set obs [string range $text {*}$body]
+  set top_layers {TopMetal1 TopMetal2}
+  set kept {}
+  set layer ""
+  foreach line [split $obs "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+      if {$layer ni $top_layers} {
+        lappend kept $line
+      }
+    } elseif {[regexp {^\s*RECT\s} $line]} {
+      if {$layer eq ""} {
+        error "obstruction before any layer: $line"
+      }
+      if {$layer ni $top_layers} {
+        lappend kept $line
+      }
+    } else {
+      error "unparsed obstruction line: '$line'"
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach layer_name $top_layers {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer} {
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    set rects {}
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $layer} {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    # Cut each strap along its length wherever a pin overlaps it.
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      set cut {}
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 <= $px0 || $px1 <= $x0 || $y1 <= $py0 || $py1 <= $y0} {
+          lappend cut $rect
+        } elseif {$x1 - $x0 >= $y1 - $y0} {
+          if {$x0 < $px0} { lappend cut [list $x0 $y0 $px0 $y1] }
+          if {$px1 < $x1} { lappend cut [list $px1 $y0 $x1 $y1] }
+        } else {
+          if {$y0 < $py0} { lappend cut [list $x0 $y0 $x1 $py0] }
+          if {$py1 < $y1} { lappend cut [list $x0 $py1 $x1 $y1] }
+        }
+      }
+      set rects $cut
+    }
+    if {$rects eq {}} {
+      error "no supply shapes on $layer_name"
+    }
+    lappend kept "    LAYER $layer_name ;"
+    foreach rect [lsort -unique $rects] {
+      set coords {}
+      foreach value $rect origin {xMin yMin xMax yMax} {
+        set base [expr {$origin in {xMin xMax} ? [$die xMin] : [$die yMin]}]
+        lappend coords [format %.3f [expr {double($value - $base) / $dbu}]]
+      }
+      lappend kept "     RECT  [join $coords { }] ;"
+    }
+  }
+  set text [string replace $text {*}$body [join $kept "\n"]]
   set out [open $folder/$design.lef w]
   puts $out "# $generated"
-  fcopy $in $out
-  close $in
+  puts -nonewline $out $text
   close $out
-  file delete $folder/$design.lef.tmp
 
   # Filler, decap and antenna cells hold no logic, so the plain netlist
   # leaves them out. The netlist with supplies keeps them for LVS.

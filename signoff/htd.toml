@@ -142,3 +142,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement; functional mode holds scan_en and test_mode at 0"
+
+# Hand-off views, committed so that an integrator can read them without a
+# build; built by make views from the final database.
+
+[[rebuilt]]
+committed = "views/htd.lef"
+built     = "build/views/htd.lef"
+
+[[rebuilt]]
+committed = "views/htd_*.lib"
+built     = "build/views/htd_*.lib"

@@ -56,36 +56,37 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The table below gives the result of each covering check on the latest
-sign-off runs. Bench runs are judged by sign-off's bench check on the RTL
-and by its gatesim check on the synthesized and final netlists.
+The table below gives the result of each covering check on run r14, the
+clean rebuild whose sign-off passed every check but the pending
+``die_aspect`` goal. Bench runs are judged by sign-off's bench check on the
+RTL and by its gatesim check on the synthesized and final netlists.
 
 ==== ================================================ ==========================================
 No.  Check                                            Result
 ==== ================================================ ==========================================
-R1   bench ``+test=library``                          pass (r11 and r12 sign-off)
+R1   bench ``+test=library``                          pass (r14 sign-off)
 R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 6.1% and virus 1.157 times
-     ``make -C tests/power check``                    sustained (r11 final netlist)
-R3   bench ``+test=library``                          pass (r11, r12)
-R4   bench ``+test=library``                          pass (r11, r12)
-R5   bench ``+test=library``                          pass (r11, r12)
-R6   bench ``+test=resets``; gatesim from random and  pass (r11 and r12 sign-off, 18 of 18
-     all-ones starts                                  gatesim items)
-R7   bench ``+test=tap``                              pass (r11, r12)
-R8   floorplan check                                  pass, 52.5% utilization (r11, r12)
-R9   global routing                                   no overflow in r11 (6.48 m of wire)
-m1   hold at every corner (sign-off slack check)      +0.031 ns or more in every mode (r11)
-m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r11, r12)
-m3   bench ``+test=tap``                              pass (r11, r12)
-m4   bench ``+test=library``                          pass (r11, r12)
-m5   bench ``+test=resets``                           pass (r11, r12)
-S1   bench ``+test=library``                          pass (r11, r12)
-S2   bench ``+test=library``                          pass (r11, r12)
-S3   bench ``+test=tap``                              pass (r11, r12)
-S4   bench ``+test=virus``, ``+test=sustained``       pass (r11, r12)
-S5   bench ``+test=packets``                          pass (r11, r12)
-S6   bench ``+test=packets``                          pass (r11, r12)
-T1   RTL assertion on every bench run                 pass (r11, r12)
+     ``make -C tests/power check``                    sustained (r14 final netlist)
+R3   bench ``+test=library``                          pass (r14)
+R4   bench ``+test=library``                          pass (r14)
+R5   bench ``+test=library``                          pass (r14)
+R6   bench ``+test=resets``; gatesim from random and  pass (r14 sign-off, 18 of 18 gatesim
+     all-ones starts                                  items)
+R7   bench ``+test=tap``                              pass (r14)
+R8   floorplan check                                  pass, 52.5% utilization (r14)
+R9   global routing                                   no overflow in r14 (as r11, 6.48 m of wire)
+m1   hold at every corner (sign-off slack check)      +0.043 ns or more in every mode (r14)
+m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r14)
+m3   bench ``+test=tap``                              pass (r14)
+m4   bench ``+test=library``                          pass (r14)
+m5   bench ``+test=resets``                           pass (r14)
+S1   bench ``+test=library``                          pass (r14)
+S2   bench ``+test=library``                          pass (r14)
+S3   bench ``+test=tap``                              pass (r14)
+S4   bench ``+test=virus``, ``+test=sustained``       pass (r14)
+S5   bench ``+test=packets``                          pass (r14)
+S6   bench ``+test=packets``                          pass (r14)
+T1   RTL assertion on every bench run                 pass (r14)
 ==== ================================================ ==========================================
 
 2 Second review

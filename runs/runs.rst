@@ -57,5 +57,11 @@ r13   c3a9234    clean        −0.021   n/a       −0.035   0         n/a  as 
                  1 (stopped                                                           and 6 SRAM outputs buffered;
                  in round 2)                                                          round 1 read −0.027 ns setup,
                                                                                       +0.001 ns fast hold
+r14   413be58    clean        +0.154   0         +0.043   0         0    52.5%, 5.77  whole chain in 2 h, nothing
+                 rebuild, two                                            mm² core     by hand; setup, hold and
+                 repair                                                               electrical closed; only the
+                 rounds,                                                              die_aspect limit open
+                 views,
+                 sign-off
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -8,41 +8,31 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r12_routed.png)
+![Routed layout](runs/img/r14_routed.png)
 
-The routed layout above (run r12) shows the four macro rows: the inversion
+The routed layout above (run r14) shows the four macro rows: the inversion
 memories on top, the library, correlation and coefficient memories below,
 with the FMA and inversion sequencer in the upper logic band and ingest,
 correlation and scoring in the lower one. Supply nets are hidden.
 
 ## Status
 
-The design is routed through GDS from a clean rebuild (run r11, `make
-signoff` from an empty build folder) whose wire estimates before routing
-now follow extraction, and repaired on its routed database's extracted
-parasitics in two rounds (r11's first round, r12's second). Run r12's
+Run r14 (runs/r14_clean_signoff.rst) is `make signoff NUM_CORES=12` from
+an empty build folder at commit 413be58: synthesis, floorplan, placement,
+scan, clock tree, routing, two repair rounds on the routed database's
+extracted parasitics, GDS, hand-off views, the whole sign-off run and the
+project's own checks, in about two hours, with nothing done by hand. Its
 sign-off closes setup and hold in every mode and corner, and passes
-routing, DRC, LVS, IR drop, power, mutants and the rest, but it is **not
-signed off**: one SRAM output pin is 0.13 fF over its capacitance limit at
-the slow corner (`u_inv1` `A_DOUT[35]`, 64.13 fF against 64 fF), and the
-locked goal `die_aspect` names figures that sign-off does not measure. Both
-stand in `signoff/pending`. The r12 database is not what `make` now
-rebuilds: its first repair round ran from the repair stage of commit
-2648a29, its second from that of commit 4cb8bf6 (runs/r12_second_round.rst).
-Release 1.0 has not been made, since no `make signoff` from a clean
-checkout has given SIGNOFF PASS yet.
+electrical, routing, DRC, LVS, IR drop, power, mutants, coverage and the
+rest. It ended SIGNOFF FAIL only because the pending row for electrical
+had nothing left under it, and the row was then removed (commit 23958f7).
 
-Run r13 (runs/r13_rebuild_near_limit.rst) is `make signoff NUM_CORES=12`
-from an empty build folder with the repair stage of commit c3a9234, which
-repairs every driver within 10% of its capacitance limit and buffers SRAM
-outputs within 20%. It reproduced run r11's routed database on 12 threads
-(141,911 router patches, setup −0.021 ns and hold −0.035 ns on the stage's
-extraction) in about 90 minutes, and its first repair round buffered 13
-drivers near or over their limit and six SRAM outputs, and read setup
-−0.027 ns at the slow corner and hold +0.001 ns at the fast corner on its
-own extraction, with no slew or capacitance violator. The session ended
-during the second round, so r13 has no sign-off verdict, and the table
-below stays that of r12.
+The block is **not signed off**: one locked goal, `die_aspect`, is written
+as `width_um / height_um`, figures that sign-off does not measure, so the
+item errors whatever the layout (the die's aspect is 1.500, inside the
+goal's 1.48 to 1.52). It stands in `signoff/pending` with that reason, and
+the best verdict that any layout can reach is SIGNOFF OPEN. See the
+release section below for the runs on commit 23958f7.
 
 The RTL changed once since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can
@@ -54,55 +44,60 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.056 ns, TNS 0; typical +2.011 ns, fast +2.718 ns; shift +2.617 ns slow | r12 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.062 ns slow, +0.067 ns typical, +0.051 ns fast, in every mode | r12 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r12 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,237 flops, shifted on the final netlist | r12 |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.154 ns, TNS 0; typical +2.007 ns, fast +2.718 ns; shift +7.126 ns slow | r14 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.062 ns slow, +0.068 ns typical, +0.043 ns fast, in every mode | r14 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r14 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,237 flops, shifted on the final netlist | r14, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.5% routed | r12 |
-| Placed cells | about 31,000 (estimate) | 62,603 synthesized (flat), 82,796 routed with tree, repair and diodes, see doc/spec.rst section 5 | r11, r12 |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.61 mV (0.55%), VSS 6.11 mV (0.51%) at the virus run's power (typical corner), so about 0.69% and 0.64% at 1.25 times; no hot spot | r12 sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 113.9 mW of standard-cell power, 6.1% | r12, `tests/power` |
-| Virus power | above sustained | 131.7 mW against 113.9 mW, 1.157 times | r12, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r12 sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.5% routed | r14 |
+| Placed cells | about 31,000 (estimate) | 62,603 synthesized (flat), 82,822 routed with tree, repair and diodes, see the specification, section 5 | r11, r14 |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.61 mV (0.55%), VSS 6.14 mV (0.51%) at the virus run's power (typical corner), so about 0.69% and 0.64% at 1.25 times; no hot spot | r14 sign-off |
+| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 113.9 mW of standard-cell power, 6.1% | r14, `tests/power` |
+| Virus power | above sustained | 131.8 mW against 113.9 mW, 1.157 times | r14, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r14 sign-off |
 
 ## Sign-off
 
-The whole sign-off run on run r12's layout (`signoff run signoff/htd.toml
---record`, figures in `runs/signoff.csv`) gave these results by check.
+The whole sign-off run on run r14's layout (`signoff run signoff/htd.toml
+--record` within `make signoff`, figures in `runs/signoff.csv`) gave these
+results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
 | lock, design, size, structure, rtl, equiv, crossings | pass | |
 | bench | pass | nine runs and their figures, 13 of 13 items |
-| coverage | pass | 97.6% of lines, 95.9% of branches (r11; r12 passed the same bars) |
-| mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic |
+| coverage | pass | 97.6% of lines, 95.9% of branches |
+| mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts |
-| placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
+| placement, macros, grid, antenna, routing | pass | no routing marker, open or short on 82,809 signal nets |
 | power | pass | 174.3 mW in the virus window (typical corner) |
-| ir | pass | 0.55% on VDD, 0.51% on VSS |
-| drc, lvs | pass | kit deck clean; 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.056 ns and hold +0.051 ns at worst |
-| electrical | fail | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner |
+| ir | pass | 0.55% on VDD, 0.51% on VSS (limit 1.6%) |
+| drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.154 ns and hold +0.043 ns at worst |
+| electrical | fail | every slew, capacitance and fanout item passed (worst at slow: SRAM input slew 0.586 ns against 0.595 ns, SRAM output 50.99 fF against 64 fF, fanout 7 against 8); the item that failed is the pending row `htd:electrical:*` with nothing left under it, removed since |
 | goals | open | `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area met; `die_aspect` errors (pending) |
 | record | written | 21 figures |
 
-The run's verdict was SIGNOFF FAIL with 27 checks passed, failed on
-electrical alone. Run r11, the clean rebuild's first repair round, had
-missed setup by 0.178 ns on one port path and passed electrical; its
-record is runs/r11_clean_rebuild.rst.
+The worst slack by mode and corner, with each worst path, is in
+runs/r14_clean_signoff.rst section 3. The run's verdict was SIGNOFF FAIL
+with 27 checks passed; with the stale row removed nothing but the pending
+`die_aspect` is left, as the runs on commit 23958f7 below show. Run r12,
+the best run before, failed electrical on one SRAM output 0.13 fF over its
+limit; its record is runs/r12_second_round.rst.
 
-The project's own checks ran on the same final netlist and layout.
+The project's own checks ran on the same final netlist and layout, within
+the same `make signoff`.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,237 flops, two captures (r11 and r12) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r11 and r12) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r11 and r12) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.157 times sustained, 99.9% of pins annotated (r12; r11 the same to 0.1 mW) |
-| Utilization and floorplan | floorplan check on the final database | 52.5% (53 ± 3% allowed), floorplan targets met (r11 and r12) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r12_ir.png`: worst VDD 6.61 mV at (783, 798) µm, VSS 6.11 mV at (739, 794) µm, no region over the 19.2 mV criterion (r12) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,237 flops, two captures (r14) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r14) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r14) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.157 times sustained, 99.9% of pins annotated (r14) |
+| Utilization and floorplan | floorplan check on the final database | 52.5% (53 ± 3% allowed), floorplan targets met (r14) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r14_ir.png`: worst VDD 6.61 mV at (783, 798) µm, VSS 6.14 mV at (739, 794) µm, no region over the 19.2 mV criterion (r14) |
+| Hand-off views | `make check-views`, `make check-views-fault` | pass: all 13 views load and match the 129 ports; the abstract without `in_valid` is rejected (r14) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
@@ -130,6 +125,7 @@ case in `make`) that plants a bad input and passes only when the check fails.
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | scripts/ | flow checks, reports and pictures |
 | signoff/ | sign-off configuration and the specification's locked limits |
+| views/ | hand-off abstract (`htd.lef`) and timing models (`htd_slow.lib`, `htd_typ.lib`, `htd_fast.lib`), generated by `make views`; sign-off's `rebuilt` check compares them with the ones built from the final database |
 
 ## Tools
 
@@ -160,20 +156,21 @@ stacks to the rails, and pads clock buffers, in the regions that
 `flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
 sign-off run's IR results, by the criterion of the specification's
 section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
-drop of r12's virus run is 6.61 mV on VDD and 6.11 mV on VSS, 12.6 mV and
-13.1 mV inside the criterion (r11: 6.60 and 6.11 mV). The list is empty,
-so the stage leaves the grid as built, and the IR maps before and after
-it are the same grid, `runs/img/r12_ir.png` (r11's is
-`runs/img/r11_ir.png`). In r11 the stage padded no clock buffer, and
-setup and hold on the flow's estimates read −0.409 ns and +0.050 ns both
-before and after it.
+drop of r14's virus run is 6.61 mV on VDD and 6.14 mV on VSS, 12.6 mV and
+13.1 mV inside the criterion (r11: 6.60 and 6.11 mV; r12: 6.61 and 6.11
+mV). The list is empty, so the stage leaves the grid as built, and the IR
+maps before and after it are the same grid, `runs/img/r14_ir.png` (r11's
+is `runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
+padded no clock buffer, and setup and hold on the flow's estimates read
+−0.409 ns and +0.050 ns both before and after it; in r14 it again added 0
+straps, 0 via stacks and 0 clock buffers.
 
 ## Verification
 
 The testbench has nine runs (`sustained`, `virus`, `idle`, `packets`,
 `library`, `resets`, `tap`, `cancel`, `testmode`), all passing on the RTL,
 and on the synthesized and final netlists from random and all-ones starts
-(sign-off's gatesim, runs r11 and r12), with every score packet and notice
+(sign-off's gatesim, runs r11, r12 and r14), with every score packet and notice
 predicted bit for bit by the reference model. `cancel` drives an OSP
 projection that cancels to about 2⁻³² of the FMA product, and `testmode`
 holds `test_mode` high with `scan_en` low and checks that ingest's clock
@@ -195,28 +192,25 @@ Items not met stand in `signoff/pending`, with their figures:
 
 | Item | Figure | Cause |
 |---|---|---|
-| electrical | `u_inv1` `A_DOUT[35]` 64.13 fF against 64 fF at the slow corner, every mode (r12) | the repair stage of r12 read only pins already over a limit, so a pin just under its limit passed it and then crossed it after the round's fresh detailed route; the stage now repairs drivers within 10% of their limit (commit c3a9234, run r13), which sign-off has not yet judged |
-| goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors; the lock is not the project's to edit |
+| goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | limit: the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors on any layout; the lock is not the project's to edit. The die area goal, which sign-off does measure, is met (6,065,700 µm²) |
 
 Other open points, outside the pending list:
 
-- `make` does not rebuild r12's database from the committed files: the
-  repair stage changed between its two rounds (commit 4cb8bf6 after the
-  clean rebuild's second round stopped on EST-0104), so the next
-  `make signoff` reruns both rounds.
 - The near-limit repair splits a one-load net into one buffered group
   beside its load, which takes the load pin but not the wire off the
-  driver (`place25717/X` in r13's first round, 278 fF against 300 fF);
-  such a driver should be upsized instead.
+  driver (`place25717/X` in r13's and r14's first round, 278 fF against
+  300 fF); such a driver should be upsized instead. r14's sign-off read
+  no driver over its limit.
 - The repair stage times the port budgets with three corners in one
   session, and read r11's worst port path 0.146 ns better than sign-off
-  does (runs/r11_clean_rebuild.rst). r12 passed with 0.177 ns on that path.
-- The repair stage's electrical repair aims 10% inside the capacitance
-  limits since commit c3a9234, but not inside the slew limits.
+  does (runs/r11_clean_rebuild.rst). r14 passed with its worst port path
+  at +2.434 ns (output) and its worst setup path inside the block.
+- The repair stage aims 10% inside the capacitance limits since commit
+  c3a9234, but not inside the slew limits: r14's worst slew is an SRAM
+  data input at 0.586 ns against 0.595 ns, 1.6% inside.
+- The stage's own last report counts antenna diodes as fanout
+  (`place31159/X`, 9 against 8); sign-off does not (7 against 8).
 - The clock-gate linger timer has no bench assertion, since the
   specification states no linger; its mutant survives.
-- The hand-off views (`make views`) were built and checked on run r09's
-  database only; none are committed, and `signoff/htd.toml` lists no
-  `[[rebuilt]]` view yet.
-- The kit's extra DRC rules, dynamic IR drop and current density were not
-  run.
+- The kit's extra DRC rules, metal density, dynamic IR drop and current
+  density were not run.

@@ -179,9 +179,26 @@ the timing models were byte-for-byte the same).
 
 Commit 23958f7 removed the electrical pending row, committed the abstract
 and the three timing models under ``views/`` with ``[[rebuilt]]`` entries,
-and recorded this run's figures in ``runs/signoff.csv``. On that commit
-two sign-off runs followed on the same database, each in a folder of its
-own on 7 threads: the plain run, and the release run (``--release``). Their
-verdicts are in the README's release section.
+and recorded this run's figures in ``runs/signoff.csv``. Two sign-off runs
+followed on that commit and the same database, each in a folder of its
+own:
+
+================================ ===================================================
+Run                              Verdict
+================================ ===================================================
+``signoff run`` (7 threads)      SIGNOFF OPEN: 30 passed, goals open (``die_aspect``
+                                 only); rebuilt 4 of 4, electrical 28 of 28, record
+                                 23 of 23
+``signoff run --release``        killed by the kernel's out-of-memory handler after
+(7 threads, beside the first and 1,002 s (exit 137), with the plain run and a CI
+a CI trial)                      trial running at once on 47 GB; no verdict
+``signoff run --release``        SIGNOFF FAIL: 30 passed, failed goals. A release
+(12 threads, alone)              allows no open item, so the pending ``die_aspect``
+                                 is an error there; the kit's extra DRC rules are
+                                 left out of a release of over 10,000 cells
+================================ ===================================================
+
+The release run's checks gave the same figures as the plain run. Two full
+sign-off runs do not fit in this machine's memory side by side.
 
 The layout picture is ``runs/img/r14_routed.png``.

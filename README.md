@@ -31,8 +31,8 @@ The block is **not signed off**: one locked goal, `die_aspect`, is written
 as `width_um / height_um`, figures that sign-off does not measure, so the
 item errors whatever the layout (the die's aspect is 1.500, inside the
 goal's 1.48 to 1.52). It stands in `signoff/pending` with that reason, and
-the best verdict that any layout can reach is SIGNOFF OPEN. See the
-release section below for the runs on commit 23958f7.
+the best verdict that any layout can reach is SIGNOFF OPEN. The
+release section below gives the runs on commit 23958f7 and release 1.0.
 
 The RTL changed once since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can
@@ -102,6 +102,35 @@ the same `make signoff`.
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout is run r14's final
+database, which `make signoff` rebuilds from this commit (the flow and RTL
+are those of commit 413be58, and later commits change only the abstract's
+TopMetal obstructions, the committed views, the pending list and
+documents). Its hand-off views are built by `make views` from that
+database, with the abstract and the timing models committed under `views/`.
+
+The block is **not signed off**. Three sign-off runs on run r14's database
+give its verdicts:
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff` (`signoff run --record`) | 413be58 | SIGNOFF FAIL: 27 passed; electrical failed only on its stale pending row, which had nothing under it; goals open |
+| `signoff run` | 23958f7 | SIGNOFF OPEN: 30 passed; goals open (`die_aspect` only) |
+| `signoff run --release` | 23958f7 | SIGNOFF FAIL: 30 passed; goals failed (`die_aspect` only) |
+
+The one item that stops the release is the locked goal `die_aspect`,
+written as `width_um / height_um`. Sign-off measures `die_width_um` and
+`die_height_um` but no `width_um` or `height_um`, so the item errors on
+any layout, and a release run allows no open item. The die is 3,016.32 ×
+2,010.96 µm, an aspect of 1.500, inside the goal's 1.48 to 1.52, and its
+area goal is met. The limit misstates the requirement, and the lock is not
+the project's to edit, so the item stays in `signoff/pending` with that
+reason. Every other check of the release run passed, with the figures of
+the Sign-off section (setup +0.154 ns, hold +0.043 ns, IR 0.55% on VDD and
+0.51% on VSS, power 174.3 mW, mutants 27 of 30, coverage 97.6% of lines).
+
 ## Documents
 
 | File | Contents |
@@ -142,7 +171,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
 | `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, then the whole sign-off run (`--record`) beside the project's own checks and the picture, then the IR map (hours) |
+| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (about two hours on 12 threads, run r14) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |

@@ -63,5 +63,9 @@ r14   413be58    clean        +0.154   0         +0.043   0         0    52.5%, 
                  rounds,                                                              die_aspect limit open
                  views,
                  sign-off
+r15   72bcb58    clean        −0.288   −2.028    +0.014   0         0    52.6%        synthesis not repeatable:
+                 rebuild of                                                           other netlist misses setup
+                 the release,                                                         on LIB-to-FMA paths; rebuilt
+                 sign-off                                                             models fail on its layout
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -105,11 +105,13 @@ case in `make`) that plants a bad input and passes only when the check fails.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its layout is run r14's final
-database, which `make signoff` rebuilds from this commit (the flow and RTL
-are those of commit 413be58, and later commits change only the abstract's
-TopMetal obstructions, the committed views, the pending list and
-documents). Its hand-off views are built by `make views` from that
-database, with the abstract and the timing models committed under `views/`.
+database (the flow and RTL are those of commit 413be58, and later commits
+change only the abstract's TopMetal obstructions, the committed views, the
+pending list and documents). Its hand-off views are built by `make views`
+from that database, with the abstract and the timing models committed
+under `views/`. A clean `make signoff` of the tagged commit does not
+always rebuild that database, since synthesis is not repeatable (run r15,
+under Open items).
 
 The block is **not signed off**. Three sign-off runs on run r14's database
 give its verdicts:
@@ -224,6 +226,18 @@ Items not met stand in `signoff/pending`, with their figures:
 | goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | limit: the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors on any layout; the lock is not the project's to edit. The die area goal, which sign-off does measure, is met (6,065,700 µm²) |
 
 Other open points, outside the pending list:
+
+- Synthesis is not repeatable. Of four syntheses of the same inputs, two
+  gave r14's netlist (131,728 cell lines) and two another (131,696), with
+  the cell counts differing by type, so ABC's mapping differs; the cause
+  was not found. Run r15 (runs/r15_repeat.rst), a clean `make signoff` of
+  the tagged commit, got the other netlist, and its routed database read
+  −0.236 ns of setup at the slow corner on an FMA operand register
+  (r14: −0.021 ns). Its sign-off failed setup by 0.288 ns at the slow
+  corner on 12 LIB-to-FMA endpoints (TNS −2.028 ns) and the rebuilt
+  check of the timing models, and passed everything else that it judged.
+  The LIB-to-FMA paths need margin before routing, and synthesis must be
+  made repeatable or checked.
 
 - The near-limit repair splits a one-load net into one buffered group
   beside its load, which takes the load pin but not the wire off the

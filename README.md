@@ -26,6 +26,9 @@ sign-off closes setup and hold in every mode and corner, and passes
 electrical, routing, DRC, LVS, IR drop, power, mutants, coverage and the
 rest. It ended SIGNOFF FAIL only because the pending row for electrical
 had nothing left under it, and the row was then removed (commit 23958f7).
+A second clean rebuild, run r15 of the tagged commit, did not repeat it:
+synthesis gave another netlist, and its sign-off missed setup by 0.288 ns
+at the slow corner (Open items).
 
 The block is **not signed off**: one locked goal, `die_aspect`, is written
 as `width_um / height_um`, figures that sign-off does not measure, so the

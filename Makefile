@@ -26,7 +26,7 @@ FLOW_CONFIG := flow/config.mk flow/htd.sdc
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
 
-.PHONY: all synth floorplan place checks fault-floorplan image ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place checks fault-floorplan image ci-flow clean-flow synth-repeat fault-synth-repeat FORCE
 
 all: ci-flow
 
@@ -37,7 +37,7 @@ checks:    $(STAMPS)/checks.done
 fault-floorplan: $(STAMPS)/fault.done
 image:     $(REPORTS)/htd_placed.png
 
-ci-flow: place checks fault-floorplan image
+ci-flow: place checks fault-floorplan image synth-repeat fault-synth-repeat
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -47,7 +47,7 @@ ci-flow: place checks fault-floorplan image
 # config), so constraint edits restart the flow at the floorplan.
 
 $(STAMPS)/synth.in: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(FLOW_CONFIG) flow/synth.tcl scripts/unit_cells.py rtl="$(RTL)"
+	@scripts/stamp.sh $@ $(RTL) $(FLOW_CONFIG) flow/synth.tcl flow/synth_map.tcl flow/synth_units.tcl scripts/unit_cells.py rtl="$(RTL)"
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
 	@mkdir -p $(REPORTS)
@@ -57,6 +57,23 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.in
 	  $(foreach lib,$(SLOW_LIBERTY),--liberty $(lib))
 	cp $(LOGS)/1_2_yosys.log $(REPORTS)/synth.log
 	@touch $@
+
+# A second synthesis of the same inputs, in a work folder of its own, must
+# give the same netlist byte for byte. The fault target shows that the
+# comparison fails on a netlist with one cell name changed.
+REPEAT_DIR := build/synth_repeat
+REPEAT_NETLIST := $(REPEAT_DIR)/results/ihp-sg13g2/htd/base/1_2_yosys.v
+
+synth-repeat: $(STAMPS)/synth.done
+	rm -rf $(REPEAT_DIR)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(REPEAT_DIR) HTD_REPORTS=$(CURDIR)/$(REPEAT_DIR)/reports \
+	  do-yosys-canonicalize do-yosys > $(REPEAT_DIR).log 2>&1 || { tail -n 20 $(REPEAT_DIR).log; exit 1; }
+	scripts/same_netlist.sh $(RESULTS)/1_2_yosys.v $(REPEAT_NETLIST)
+
+fault-synth-repeat: $(STAMPS)/synth.done
+	@mkdir -p $(REPEAT_DIR)
+	sed '0,/^ *sg13g2_buf_1 /s//  sg13g2_buf_2 /' $(RESULTS)/1_2_yosys.v > $(REPEAT_DIR)/fault.v
+	! scripts/same_netlist.sh $(RESULTS)/1_2_yosys.v $(REPEAT_DIR)/fault.v
 
 # -----------------------------------------------------------------------------
 # Floorplan, macros, scan replacement and power grid

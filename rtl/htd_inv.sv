@@ -957,6 +957,7 @@ module htd_inv (
   logic [31:0] inv_value;
   logic [31:0] piv_value;
   logic [15:0] lib_sample;
+  logic [31:0] lib_lane_value [4];
   logic [31:0] lib_value;
   logic [31:0] seed;
   logic [31:0] next_a;
@@ -969,10 +970,21 @@ module htd_inv (
   assign piv_value  = op.half ? piv_rdata[63:32] : piv_rdata[31:0];
   assign lib_sample = lib_rdata[16*op.lane +: 16];
 
-  htd_inv_conv u_conv (
-    .sample (lib_sample),
-    .value  (lib_value)
-  );
+  // Each lane's sample is converted on its own, and the lane is selected
+  // after the conversion. With one converter behind the lane select, the
+  // operand stage's lane field and the LIB read register both started the
+  // deepest paths into the operand registers, which missed setup at the slow
+  // corner in runs r15 and r16; the lane field now only drives the last
+  // select. The value is the same: the conversion is a function of the
+  // sample alone.
+  for (genvar l = 0; l < 4; l++) begin : g_conv
+    htd_inv_conv u_conv (
+      .sample (lib_rdata[16*l +: 16]),
+      .value  (lib_lane_value[l])
+    );
+  end
+
+  assign lib_value = lib_lane_value[op.lane];
 
   htd_inv_seed u_seed (
     .divisor (recip_d),

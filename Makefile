@@ -198,7 +198,7 @@ $(POST_STAMPS)/check_scan.done: $(POST_STAMPS)/check_scan.in
 	@touch $@
 
 $(POST_STAMPS)/cts.in: $(POST_STAMPS)/check_scan.done FORCE
-	@scripts/stamp.sh $@ $(POST_STAMPS)/scan.in flow/post.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(SDC_FILES)
+	@scripts/stamp.sh $@ $(POST_STAMPS)/scan.in flow/post.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/rebuffer_chains.tcl $(SDC_FILES)
 
 $(POST_STAMPS)/cts.done: $(POST_STAMPS)/cts.in
 	$(ORFS_POST) do-4_1_cts do-4_cts
@@ -225,7 +225,7 @@ $(POST_STAMPS)/hotspot.done: $(POST_STAMPS)/hotspot.in
 	@touch $@
 
 $(POST_STAMPS)/grt.in: $(POST_STAMPS)/hotspot.done FORCE
-	@scripts/stamp.sh $@ $(POST_STAMPS)/hotspot.in flow/global_route.tcl flow/route_report.tcl
+	@scripts/stamp.sh $@ $(POST_STAMPS)/hotspot.in flow/global_route.tcl flow/route_report.tcl flow/rebuffer_chains.tcl
 
 $(POST_STAMPS)/grt.done: $(POST_STAMPS)/grt.in
 	$(ORFS_POST) do-5_1_grt

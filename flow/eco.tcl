@@ -783,6 +783,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   buffer_slow_drivers $slow_drivers
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # The setup repair's rebuffer move can leave chains of one-load buffers:
+  # run r16's second round strung 27 sg13g2_buf_1 in series (3 ns) on the
+  # path that then missed by 0.5 ns. Each repair is followed by their
+  # removal (rebuffer_chains.tcl, sourced with global_route.tcl above) and
+  # one more repair, at most twice; a last removal leaves none behind, and
+  # the design repair after it restores any drive that a load then lacks.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    if {[htd_rebuffer_chains] == 0} {
+      break
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
+  if {[htd_rebuffer_chains] > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Only new and resized cells move: the rest are held where they stand.

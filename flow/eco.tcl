@@ -62,6 +62,28 @@ proc eco_report {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# The worst setup or hold slack over every corner, and the sum of the
+# setup and hold TNS over every corner, in ns
+proc worst_slack_all {} {
+  set worst 1e30
+  foreach corner $::corners {
+    foreach min_max {max min} {
+      set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+proc total_negative_slack_all {} {
+  set total 0.0
+  foreach corner $::corners {
+    foreach min_max {max min} {
+      set total [expr {$total + [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max] * 1e9}]
+    }
+  }
+  return $total
+}
+
 # -----------------------------------------------------------------------------
 # Supply pins on the manufacturing grid
 # -----------------------------------------------------------------------------
@@ -580,8 +602,11 @@ proc repair_macro_output_load {} {
 # that repair, each driver of a routed net whose extracted slew exceeds
 # driver_slew_target, on a path within driver_slack_window of the limit,
 # takes the strongest drive of its own function, or a buffer beside it
-# where the function has no stronger cell.
-set driver_slew_target  0.6
+# where the function has no stronger cell. The target was 0.6 ns until
+# run r16, whose one setup miss (u_library.zero_q2 to u_inv.operand_a[22],
+# -0.048 ns) runs through an sg13g2_nand3_1 that drives 42 fF of wire at
+# 0.59 ns of slew, 0.56 ns of delay, and has no stronger drive in the kit.
+set driver_slew_target  0.4
 set driver_slack_window 0.3
 set driver_buffer       sg13g2_buf_8
 
@@ -720,6 +745,42 @@ proc patch_count {} {
   return $count
 }
 
+# Only new and resized cells move: the rest are held where they stand.
+proc legalize_changed {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+      continue
+    }
+    set before [dict get $::cells_before $name]
+    if {[lindex $before 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  incr ::wires_destroyed $destroyed
+  return $destroyed
+}
+
 # -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
@@ -741,6 +802,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   extract_and_read ${output}_round$round
   eco_report "round $round, routed as it stands"
+  if {$round == 1} {
+    set input_worst [worst_slack_all]
+    set input_tns   [total_negative_slack_all]
+  }
 
   # A round with no miss at any corner ends the stage; in the first round
   # nothing has been changed, and the input database is the result.
@@ -764,6 +829,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   set cells_before [placed_cells]
+  set ::wires_destroyed 0
 
   # Weak drivers first, since a cell swap leaves the estimator inconsistent
   # (EST-0104) until the parasitics are read again.
@@ -782,41 +848,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_macro_output_load
   buffer_slow_drivers $slow_drivers
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  # The setup repair's rebuffer move can leave chains of one-load buffers:
-  # run r16's second round strung 27 sg13g2_buf_1 in series (3 ns) on the
-  # path that then missed by 0.5 ns. Each repair is followed by their
-  # removal (rebuffer_chains.tcl, sourced with global_route.tcl above) and
-  # one more repair, at most twice; a last removal leaves none behind, and
-  # the design repair after it restores any drive that a load then lacks.
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    if {[htd_rebuffer_chains] == 0} {
-      break
-    }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  }
-  if {[htd_rebuffer_chains] > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  }
+  # On the routed database the setup repair sizes cells and swaps pins, and
+  # inserts no buffer: its rebuffer move strung 27 sg13g2_buf_1 in series
+  # (3 ns) on one path in run r16's first attempt, which then missed by
+  # 0.5 ns, and removing such chains here stops the incremental global
+  # router (GRT-0703, second and third attempts), although it serves at the
+  # earlier stages.
+  repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
-  # Only new and resized cells move: the rest are held where they stand.
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      continue
-    }
-    set before [dict get $cells_before $name]
-    if {[lindex $before 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed
   check_placement -verbose
 
   # The detailed router here does not keep the wires of unchanged nets
@@ -836,18 +877,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       incr moved
     }
   }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  utl::info FLW 966 "round $round: $moved cells new, resized or moved; $rerouted nets to route again"
+  destroy_signal_wires
+  utl::info FLW 966 "round $round: $moved cells new, resized or moved; $::wires_destroyed nets to route again"
 
   global_route -end_incremental -verbose
   detailed_route -output_drc $drc_report -verbose 1
@@ -889,4 +920,24 @@ utl::info FLW 970 "[patch_count] router patch shapes in $output.odb"
 
 extract_and_read ${output}_final
 eco_report "after the last round"
+
+# A repair round routes every net again, so its routed result can read
+# worse than the database it started from (run r16's first attempt: -0.181
+# ns after round 1, -0.682 ns after round 2). A result with a negative
+# slack is kept only when its TNS, setup and hold summed over the corners,
+# is no worse than its input's; otherwise the input stands as the output,
+# as if nothing had been changed. (The worst slack alone decided in run
+# r16's third attempt, and rejected a round that had closed hold at every
+# corner for 0.001 ns more of setup at one endpoint.)
+set output_worst [worst_slack_all]
+set output_tns   [total_negative_slack_all]
+set figures [format "worst slack %.3f ns and TNS %.3f ns after the repair, against %.3f ns and %.3f ns before" \
+  $output_worst $output_tns $input_worst $input_tns]
+if {$output_worst < 0 && $output_tns < $input_tns} {
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
+  utl::info FLW 989 "$figures: $input kept as $output"
+} else {
+  utl::info FLW 989 "$figures: the repair is kept"
+}
 file delete {*}$::spef_copies

@@ -56,37 +56,42 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The table below gives the result of each covering check on run r14, the
+The table below gives the result of each covering check on run r16, the
 clean rebuild whose sign-off passed every check but the pending
-``die_aspect`` goal. Bench runs are judged by sign-off's bench check on the
-RTL and by its gatesim check on the synthesized and final netlists.
+``die_aspect`` goal and the comparison of the committed timing models,
+which were run r14's until they were replaced by r16's. Bench runs are
+judged by sign-off's bench check on the RTL and by its gatesim check on the
+synthesized and final netlists.
 
 ==== ================================================ ==========================================
 No.  Check                                            Result
 ==== ================================================ ==========================================
-R1   bench ``+test=library``                          pass (r14 sign-off)
-R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 6.1% and virus 1.157 times
-     ``make -C tests/power check``                    sustained (r14 final netlist)
-R3   bench ``+test=library``                          pass (r14)
-R4   bench ``+test=library``                          pass (r14)
-R5   bench ``+test=library``                          pass (r14)
-R6   bench ``+test=resets``; gatesim from random and  pass (r14 sign-off, 18 of 18 gatesim
+R1   bench ``+test=library``                          pass (r16 sign-off)
+R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 6.0% and virus 1.158 times
+     ``make -C tests/power check``                    sustained (r16 final netlist)
+R3   bench ``+test=library``                          pass (r16)
+R4   bench ``+test=library``                          pass (r16)
+R5   bench ``+test=library``                          pass (r16)
+R6   bench ``+test=resets``; gatesim from random and  pass (r16 sign-off, 18 of 18 gatesim
      all-ones starts                                  items)
-R7   bench ``+test=tap``                              pass (r14)
-R8   floorplan check                                  pass, 52.5% utilization (r14)
-R9   global routing                                   no overflow in r14 (as r11, 6.48 m of wire)
-m1   hold at every corner (sign-off slack check)      +0.043 ns or more in every mode (r14)
-m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r14)
-m3   bench ``+test=tap``                              pass (r14)
-m4   bench ``+test=library``                          pass (r14)
-m5   bench ``+test=resets``                           pass (r14)
-S1   bench ``+test=library``                          pass (r14)
-S2   bench ``+test=library``                          pass (r14)
-S3   bench ``+test=tap``                              pass (r14)
-S4   bench ``+test=virus``, ``+test=sustained``       pass (r14)
-S5   bench ``+test=packets``                          pass (r14)
-S6   bench ``+test=packets``                          pass (r14)
-T1   RTL assertion on every bench run                 pass (r14)
+R7   bench ``+test=tap``                              pass (r16)
+R8   floorplan check                                  pass, 52.8% utilization (r16)
+R9   global routing                                   no overflow in r16 (6.59 m of wire)
+m1   hold at every corner (sign-off slack check)      +0.013 ns or more in every mode (r16)
+m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r16)
+m3   bench ``+test=tap``                              pass (r16)
+m4   bench ``+test=library``                          pass (r16)
+m5   bench ``+test=resets``                           pass (r16)
+S1   bench ``+test=library``                          pass (r16)
+S2   bench ``+test=library``                          pass (r16)
+S3   bench ``+test=tap``                              pass (r16)
+S4   bench ``+test=virus``, ``+test=sustained``       pass (r16)
+S5   bench ``+test=packets``                          pass (r16)
+S6   bench ``+test=packets``                          pass (r16)
+T1   RTL assertion on every bench run                 pass (r16)
+P1   every bench run; sign-off slack check at the     pass; setup +0.069 ns at the slow corner,
+     slow corner                                      worst path ``u_library.zero_q2`` to
+                                                      ``u_inv.operand_a[19]`` (r16 sign-off)
 ==== ================================================ ==========================================
 
 2 Second review
@@ -132,4 +137,22 @@ T1   INV's six-entry coefficient queue never      minor    Two entries are store
      from the second on. A fault in entries 2 to
      5 (a mutant of entry 4's band field) changes
      nothing at the ports
+==== ============================================ ======== ============================================ ================================
+
+4 Findings from timing closure
+==============================
+
+A timing report on a clean rebuild gave the case below; the RTL change it
+led to is the only one since T1.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+P1   The LIB read register and the operand        serious  Each lane's sample has its own converter,    every bench run (same values);
+     stage's lane field share one sample                   and the lane is selected after the           sign-off slack check at the
+     converter behind the lane select, about 45            conversion (``htd_inv``, ``g_conv``)         slow corner
+     cells to the FMA operand registers: run r15
+     missed setup by 0.288 ns at the slow corner,
+     and with the library clocked earlier the
+     lane field's path still missed
 ==== ============================================ ======== ============================================ ================================

@@ -10,29 +10,30 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r14, 82,822 standard cells besides filler at
-52.5% utilization. Signals route on Metal2 to Metal5, and the power grid uses
+SRAMs in four rows and, in run r16, 83,971 placed standard cells besides
+filler at 52.8% utilization. Signals route on Metal2 to Metal5, and the power grid uses
 Metal1 and Metal5 to TopMetal2 over the whole core. The pixel stream enters
 on the west edge, scores leave on the east edge, and the test access port
 and scan ports sit on the south edge. The ports and their protocols are
 given in the interface document (htd block: interfaces), and the grid is
 derived in the specification (htd block: specification), section 8.
 
-Figures that a later run can change are given for run r14, a clean
-``make signoff`` rebuild, unless another run is named with them. The block
-is not signed off. The locked goal ``die_aspect`` is written with figures
-(``width_um``, ``height_um``) that sign-off does not measure, so the goal
-cannot be evaluated (section 10). Of the other checks of r14's sign-off
-run, only the electrical check failed, and only because a stale pending row
-had nothing left under it. That row has since been removed, and every other
-check passed. The sign-off is recorded in the run record (Run r14: clean
-rebuild through sign-off), section 3.
+Figures that a later run can change are given for run r16, a clean
+rebuild, unless another run is named with them; the committed abstract and
+timing models are r16's. The block is not signed off. The locked goal
+``die_aspect`` is written with figures (``width_um``, ``height_um``) that
+sign-off does not measure, so the goal cannot be evaluated (section 10). Of
+the other checks of r16's sign-off run, only the comparison of the committed
+timing models failed, since they were still run r14's; r16's models are
+committed since, and that check passes on them. Every other check passed.
+The sign-off is recorded in the run record (Run r16: repeatable synthesis
+and the LIB-to-FMA paths, clean rebuild), section 8.
 
 2 Outline
 =========
 
 The die is a 3:2 rectangle whose margin holds the supply rings. Its sizes in
-r14's final layout are listed below.
+r16's final layout (the same as r14's) are listed below.
 
 ========================= ============================================
 Item                      Value
@@ -66,13 +67,14 @@ these two layers.
 
 Each group of pins is kept to one edge by the pin constraints, and the
 placer then fixes the pins within the allowed span. The allowed spans and
-the positions in r14's final layout are given below. West and east pins are
+the positions in r16's final layout are given below (r16's abstract equals
+r14's byte for byte). West and east pins are
 0.72 × 0.20 µm on Metal3 at a 0.84 µm pitch, and south pins are
 0.20 × 0.72 µm on Metal2, at least 0.96 µm apart. Every pin touches the die
 edge.
 
 ====== ==================================== ======================== =====================
-Edge   Ports                                Allowed span (µm)        Placed in r14 (µm)
+Edge   Ports                                Allowed span (µm)        Placed in r16 (µm)
 ====== ==================================== ======================== =====================
 West   ``clk``, ``rst_n``, ``in_data``,     y from 241.58 to 794.14  y from 736.26 to
        ``in_valid``, ``in_last``,           (band B, 20 µm clear of  793.38, 69 pins
@@ -97,7 +99,7 @@ west edge and the formatter across the die.
 
 Each supply net has five pins on TopMetal2, three on the north side of its
 ring and two on the south side. Every pin is 12.0 µm along the edge and
-10.0 µm across (the ring's width). The pin centres in r14's final layout are
+10.0 µm across (the ring's width). The pin centres in r16's final layout are
 listed below.
 
 ====== ====== ========== ===========
@@ -117,7 +119,7 @@ VSS    south  2,262.24   23.24
 
 The VSS pins lie on the inner ring, behind the VDD ring's TopMetal2 sides. A
 chip wire reaches them on TopMetal1 under the VDD ring and a TopVia2 array
-onto the pin. In r14's layout, at x = 502.82 µm, a VDD TopMetal1 strap of
+onto the pin. In r16's layout, at x = 502.82 µm, a VDD TopMetal1 strap of
 the block (x from 497.24 to 503.24 µm) runs under half of the north VSS pin,
 which leaves about 4 µm of TopMetal1 for that connection. The VDD pins can
 be reached on TopMetal2 from outside the die.
@@ -131,25 +133,25 @@ The macro power comes from the kit's typical SRAM model and is an estimate.
 =========================================== ============ ==================
 Workload                                    Power (mW)   Run
 =========================================== ============ ==================
-Virus window, total                         174.3        r14 sign-off
-Virus window, of which SRAMs (estimate)     44.0         r14 sign-off
-Sustained scoring, standard cells only      113.9        r14 power check
-Idle, standard cells only                   6.9          r14 power check
+Virus window, total                         174.6        r16 sign-off
+Virus window, of which SRAMs (estimate)     44.0         r16 sign-off
+Sustained scoring, standard cells only      114.0        r16 power check
+Idle, standard cells only                   6.9          r16 power check
 =========================================== ============ ==================
 
-The virus window draws 145.3 mA. With the five pins of a net held at one
-voltage, the current divides among them as below (r14, computed by
+The virus window draws 145.5 mA. With the five pins of a net held at one
+voltage, the current divides among them as below (r16, computed by
 ``scripts/grid_budget.py`` from the sign-off's IR network). A chip grid that
 holds the pins at unequal voltages moves current between them.
 
 =========== ====== ========== ==========
 Pin x (µm)  Side   VDD (mA)   VSS (mA)
 =========== ====== ========== ==========
-502.82      north  25.9       25.3
-1,508.16    north  25.6       25.3
-2,513.50    north  24.6       24.6
-754.08      south  36.2       36.4
-2,262.24    south  32.9       33.7
+502.82      north  26.3       25.6
+1,508.16    north  25.4       25.1
+2,513.50    north  24.5       24.5
+754.08      south  36.5       36.7
+2,262.24    south  32.8       33.6
 =========== ====== ========== ==========
 
 4.3 IR budget
@@ -159,21 +161,21 @@ The specification allows 2% static drop on each rail at 1.25 times the
 virus's power, which is 1.6% at the virus's own power, 19.2 mV of 1.20 V.
 It gives the whole limit to the block, measured from its pins held at the
 supply. The block's own drop and what it leaves of the limit are given below
-for r14.
+for r16.
 
 =================================== ============ ============
 Figure                              VDD          VSS
 =================================== ============ ============
-Block drop at the virus's power     6.61 mV      6.14 mV
-                                    (0.55%)      (0.51%)
-Left of 19.2 mV                     12.59 mV     13.06 mV
-Block drop at 1.25 times that power 8.26 mV      7.68 mV
-Left of 2% (24.0 mV)                15.74 mV     16.33 mV
+Block drop at the virus's power     6.72 mV      6.09 mV
+                                    (0.56%)      (0.51%)
+Left of 19.2 mV                     12.48 mV     13.11 mV
+Block drop at 1.25 times that power 8.40 mV      7.61 mV
+Left of 2% (24.0 mV)                15.60 mV     16.39 mV
 =================================== ============ ============
 
 The chip grid's drop up to the pins is outside the block's limit. If the
 chip counts this block's budget from the pads instead, its grid may take at
-most the margin left above, 12.59 mV on VDD and 13.06 mV on VSS at the
+most the margin left above, 12.48 mV on VDD and 13.11 mV on VSS at the
 virus's power, and must deliver the pin currents of 4.2. Only static drop at
 the typical corner was analysed.
 
@@ -203,14 +205,14 @@ The port budgets of section 7 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. The chip's clock tree must
 therefore balance the block's insertion delay against the registers of the
 neighbours. The insertion delay below is the mean clock arrival at the
-block's registers, as r14's sign-off run measured it. The registers on port
-paths lie within 0.434 ns of the mean (r14, slow corner).
+block's registers on port paths, as r16's sign-off run measured it. These
+registers lie within 0.321 ns of the mean (r16, slow corner; r14: 0.434 ns).
 
 =========== ======================= ======================= ======================
 Clock       Slow, 1.08 V, 125 °C    Typical, 1.20 V, 25 °C  Fast, 1.32 V, −40 °C
 =========== ======================= ======================= ======================
-``clk``     2.67 ns                 1.72 ns                 1.18 ns
-``tck``     0.84 ns                 0.54 ns                 0.35 ns
+``clk``     2.74 ns                 1.76 ns                 1.21 ns
+``tck``     0.86 ns                 0.55 ns                 0.36 ns
 =========== ======================= ======================= ======================
 
 6 Resets
@@ -231,7 +233,7 @@ Step Action                                     Result
                                                 edge
 3    Wait for ``in_ready``                      correlation memories cleared in 512
                                                 cycles, and ``in_ready`` high by edge
-                                                516 after the release (r14 reset check)
+                                                516 after the release (r16 reset check)
 4    Raise ``jtag_trst_n`` with ``jtag_tms``    TAP stays in Test-Logic-Reset
      high
 5    Load signatures and registers, then        as the interface document gives,
@@ -325,14 +327,14 @@ is left to the chip integrator.
 --------
 
 The flow replaces the flip-flops by scan flip-flops and stitches them into
-8 chains after placement. In r14 the chains hold 1,235 to 1,237 flip-flops
+8 chains after placement. In r16 the chains hold 1,235 to 1,236 flip-flops
 each. They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and
 capture with ``test_mode`` high and ``scan_en`` low. In test mode every clock
 gate is open and the reset synchronizer is bypassed. ``scan_out`` is gated
 with ``test_mode`` and reads low in functional operation. The 736
 flip-flops that capture SRAM outputs capture unknown data, since the SRAMs
 are in no chain, and the pattern set must mask them (as the scan check
-of r14 does). ``test_mode`` and ``scan_en`` must be low in func and mbist
+of r16 does). ``test_mode`` and ``scan_en`` must be low in func and mbist
 operation.
 
 8.3 Memory BIST
@@ -363,15 +365,15 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r14's sign-off run
+corner pairs them with −40 °C cells. The worst slack of r16's sign-off run
 in func mode at each corner is given below.
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.154          +0.062
-Typical     +2.007          +0.068
-Fast        +2.718          +0.043
+Slow        +0.069          +0.047
+Typical     +2.106          +0.023
+Fast        +2.755          +0.013
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -390,12 +392,12 @@ see the following.
 10 Known limitations
 ====================
 
-The block is not signed off. The r14 sign-off run met setup and hold in
+The block is not signed off. The r16 sign-off run met setup and hold in
 every mode and corner, and the item below stands open in the project's
 pending list.
 
 ================ ==================================================================
-Item             Open at r14
+Item             Open at r16
 ================ ==================================================================
 Die aspect goal  the locked goal is written with figures (``width_um``,
                  ``height_um``) that sign-off does not measure, so it cannot be
@@ -403,8 +405,10 @@ Die aspect goal  the locked goal is written with figures (``width_um``,
 ================ ==================================================================
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
-closed in r14. The worst SRAM output in r14 (``u_stage`` ``B_DOUT[6]``)
-carries 50.99 fF against its 64 fF limit at the slow corner. The kit's
-extra DRC rules and its density checks were not run on r14's layout.
+closed since r14. The worst SRAM output in r16 (``u_pivot`` ``A_DOUT[55]``)
+carries 55.48 fF against its 64 fF limit at the slow corner. The setup
+margin at the slow corner is 0.069 ns and the hold margin at the fast corner
+0.013 ns (r16), both inside the block. The kit's extra DRC rules and its
+density checks were not run on r16's layout.
 Dynamic IR drop and current density were not analysed. The access to the
 VSS pins (4.1) is not an item of the pending list.

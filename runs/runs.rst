@@ -10,8 +10,8 @@ Each row is one flow run that decided something, with its record beside this
 file. Timing is setup at the slow corner (1.08 V, 125 C) in func mode with
 placement parasitics and ideal clocks until a clock tree is built, and
 sign-off's figure on extracted parasitics from r07 on. Hold is at the
-same corner. Run r13's figures are the repair stage's reading of its routed
-database before repair, since sign-off did not run on it. Overflow is the global placer's share of overflowed tiles (r01)
+same corner, or the worst of all corners from r14 on. Run r13's figures are the repair stage's reading of its routed
+database before repair, and run r16b's its reading after its best trial, since sign-off did not run on them. Overflow is the global placer's share of overflowed tiles (r01)
 or its final weighted congestion (r02) until global routing is run.
 
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
@@ -67,5 +67,28 @@ r15   72bcb58    clean        −0.288   −2.028    +0.014   0         0    52.
                  rebuild of                                                           other netlist misses setup
                  the release,                                                         on LIB-to-FMA paths; rebuilt
                  sign-off                                                             models fail on its layout
+r16a  23da166    clean        −0.682   −8.157    +0.008   0         n/a  n/a          synthesis repeats; the
+                 rebuild, two                                                         second repair round strung
+                 repair                                                               27 buf_1 in series on one
+                 rounds,                                                              path; chain removal on the
+                 sign-off                                                             routed database next
+                 (stopped)
+r16b  2afe1f7+   repair stage −0.053   n/a       +0.014   n/a       n/a  r16a's       removing chains on the
+                 trials on                                               routed       routed database stops the
+                 r16a's                                                  database     global router (GRT-0703);
+                 routed                                                               setup repair there without
+                 database                                                             buffers
+r16c  2afe1f7+   repair with  −0.018   −0.018    +0.014   0         0    52.8%        one weak nand3_1 buffered;
+                 weak drivers                                                         next weak driver misses by
+                 to 0.5 ns,                                                           0.018 ns on the same path
+                 sign-off
+r16   ec0de5a    clean        +0.069   0         +0.013   0         0    52.8%, 5.77  setup and hold closed at
+                 rebuild, one                                            mm² core     every corner; weak drivers
+                 repair round                                                         to 0.4 ns; only rebuilt
+                 (the second                                                          (r14's models) failed and
+                 found no                                                             die_aspect open
+                 miss),
+                 views,
+                 sign-off
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -8,63 +8,73 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r14_routed.png)
+![Routed layout](runs/img/r16_routed.png)
 
-The routed layout above (run r14) shows the four macro rows: the inversion
+The routed layout above (run r16) shows the four macro rows: the inversion
 memories on top, the library, correlation and coefficient memories below,
 with the FMA and inversion sequencer in the upper logic band and ingest,
 correlation and scoring in the lower one. Supply nets are hidden.
 
 ## Status
 
-Run r14 (runs/r14_clean_signoff.rst) is `make signoff NUM_CORES=12` from
-an empty build folder at commit 413be58: synthesis, floorplan, placement,
-scan, clock tree, routing, two repair rounds on the routed database's
-extracted parasitics, GDS, hand-off views, the whole sign-off run and the
-project's own checks, in about two hours, with nothing done by hand. Its
-sign-off closes setup and hold in every mode and corner, and passes
-electrical, routing, DRC, LVS, IR drop, power, mutants, coverage and the
-rest. It ended SIGNOFF FAIL only because the pending row for electrical
-had nothing left under it, and the row was then removed (commit 23958f7).
-A second clean rebuild, run r15 of the tagged commit, did not repeat it:
-synthesis gave another netlist, and its sign-off missed setup by 0.288 ns
-at the slow corner (Open items).
+The figures below come from run r16 (runs/r16_repeatable_closure.rst), at
+commit ec0de5a: `make signoff NUM_CORES=12` from an empty build folder
+through detailed routing, and, from the routed database on, the repair
+stage of ec0de5a, the final report and GDS, the hand-off views, the whole
+sign-off run and the project's own checks, in a second checkout of the same
+files on a copy of that build (every stage reruns on the content of its
+inputs, so the later stages are those that a single `make signoff` of
+ec0de5a runs). Its sign-off closes setup and hold in every mode and corner
+and passes electrical, routing, DRC, LVS, IR drop, power, mutants, coverage
+and the rest. It ended SIGNOFF FAIL only on the `rebuilt` check, since the
+committed timing models were still run r14's; the models of this layout
+were then committed, and `signoff run --only rebuilt` passes 4 of 4 on it.
+
+Run r16 is the first clean rebuild since synthesis was made repeatable:
+five syntheses of one commit, and the flow's, `make synth-repeat`'s and a
+fresh clone's after the RTL change below, each gave one netlist
+(runs/r16_repeatable_closure.rst, section 1), and `make ci-flow` checks it
+on every change. Run r15's miss, 0.288 ns on the LIB-to-FMA paths with the
+other synthesis outcome, is closed by an RTL change (each LIB lane's sample
+converted before the lane select, design review finding P1), the library
+domain clocked earlier by the tree stage, and the repair stage's changes on
+the routed database (section 5 and 6 of the record).
 
 The block is **not signed off**: one locked goal, `die_aspect`, is written
 as `width_um / height_um`, figures that sign-off does not measure, so the
 item errors whatever the layout (the die's aspect is 1.500, inside the
 goal's 1.48 to 1.52). It stands in `signoff/pending` with that reason, and
-the best verdict that any layout can reach is SIGNOFF OPEN. The
-release section below gives the runs on commit 23958f7 and release 1.0.
+the best verdict that any layout can reach is SIGNOFF OPEN.
 
-The RTL changed once since its freeze at d931a49: commit c04947a stores
+The RTL changed twice since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can
-fill (design review finding T1). The design is one flat level, so there is
-no hierarchy to time flat.
+fill (design review finding T1), and commit ee6aa3d converts each LIB
+lane's sample with its own converter (finding P1, from run r15's timing
+report). The design is one flat level, so there is no hierarchy to time
+flat.
 
 The table gives each target of the specification against what has been
 measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.154 ns, TNS 0; typical +2.007 ns, fast +2.718 ns; shift +7.126 ns slow | r14 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.062 ns slow, +0.068 ns typical, +0.043 ns fast, in every mode | r14 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r14 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,237 flops, shifted on the final netlist | r14, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.069 ns, TNS 0; typical +2.106 ns, fast +2.755 ns; shift +6.995 ns slow | r16 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.047 ns slow, +0.023 ns typical, +0.013 ns fast, in every mode | r16 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r16 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r16, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.5% routed | r14 |
-| Placed cells | about 31,000 (estimate) | 62,603 synthesized (flat), 82,822 routed with tree, repair and diodes, see the specification, section 5 | r11, r14 |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.61 mV (0.55%), VSS 6.14 mV (0.51%) at the virus run's power (typical corner), so about 0.69% and 0.64% at 1.25 times; no hot spot | r14 sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 113.9 mW of standard-cell power, 6.1% | r14, `tests/power` |
-| Virus power | above sustained | 131.8 mW against 113.9 mW, 1.157 times | r14, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r14 sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.8% routed | r16 |
+| Placed cells | about 31,000 (estimate) | 63,460 logic cells synthesized (flat), 83,971 placed with tree, repair and diodes, see the specification, section 5 | r16 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.72 mV (0.56%), VSS 6.09 mV (0.51%) at the virus run's power (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r16 sign-off |
+| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 114.0 mW of standard-cell power, 6.0% | r16, `tests/power` |
+| Virus power | above sustained | 132.0 mW against 114.0 mW, 1.158 times | r16, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r16 sign-off |
 
 ## Sign-off
 
-The whole sign-off run on run r14's layout (`signoff run signoff/htd.toml
---record` within `make signoff`, figures in `runs/signoff.csv`) gave these
-results by check.
+The whole sign-off run on run r16's layout (`signoff run signoff/htd.toml
+--record`, figures in `runs/signoff.csv`) gave these results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -72,69 +82,57 @@ results by check.
 | bench | pass | nine runs and their figures, 13 of 13 items |
 | coverage | pass | 97.6% of lines, 95.9% of branches |
 | mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
-| gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts |
-| placement, macros, grid, antenna, routing | pass | no routing marker, open or short on 82,809 signal nets |
-| power | pass | 174.3 mW in the virus window (typical corner) |
-| ir | pass | 0.55% on VDD, 0.51% on VSS (limit 1.6%) |
+| gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 18 of 18 items |
+| placement, macros, grid, antenna, routing | pass | no routing marker, open or short on 83,969 signal nets |
+| power | pass | 174.6 mW in the virus window (typical corner), 100% of 276,221 pins annotated |
+| ir | pass | 0.56% on VDD, 0.51% on VSS (limit 1.6%) |
 | drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.154 ns and hold +0.043 ns at worst |
-| electrical | fail | every slew, capacitance and fanout item passed (worst at slow: SRAM input slew 0.586 ns against 0.595 ns, SRAM output 50.99 fF against 64 fF, fanout 7 against 8); the item that failed is the pending row `htd:electrical:*` with nothing left under it, removed since |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.069 ns and hold +0.013 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[25]` 0.575 ns against 0.595 ns, SRAM output `u_pivot.u_macro/A_DOUT[55]` 55.48 fF against 64 fF, fanout 6 against 8 |
+| rebuilt | fail | the committed timing models were run r14's; this layout's models are committed since, and `signoff run --only rebuilt` passes 4 of 4 |
 | goals | open | `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area met; `die_aspect` errors (pending) |
 | record | written | 21 figures |
 
-The worst slack by mode and corner, with each worst path, is in
-runs/r14_clean_signoff.rst section 3. The run's verdict was SIGNOFF FAIL
-with 27 checks passed; with the stale row removed nothing but the pending
-`die_aspect` is left, as the runs on commit 23958f7 below show. Run r12,
-the best run before, failed electrical on one SRAM output 0.13 fF over its
-limit; its record is runs/r12_second_round.rst.
+Worst slack by mode and corner (ns), with the worst path's ends, from the
+sign-off report:
 
-The project's own checks ran on the same final netlist and layout, within
-the same `make signoff`.
+| Mode | Corner | Setup | Worst setup path | Hold |
+|---|---|---|---|---|
+| func, mbist | slow | +0.069 | `u_library.zero_q2` to `u_inv.operand_a[19]` | +0.047 |
+| func, mbist | typ | +2.106 | `out_ready` to `u_egress.skid_data[22]` | +0.023 |
+| func, mbist | fast | +2.755 | `out_ready` to `u_egress.skid_data[22]` | +0.013 |
+| shift | slow | +6.995 | `u_mbist.any_fail` to `u_tap.dr_q[1]` | +0.047 |
+| shift | typ | +7.508 | as shift slow | +0.023 |
+| shift | fast | +7.813 | as shift slow | +0.013 |
+
+TNS is 0 in every mode and corner. The worst hold path at every corner
+ends at an SRAM data input, `u_inv3.u_macro/A_DIN[38]`. Output setup is
++2.739 ns at `in_ready` (slow), output hold +0.236 ns at `out_data[14]`
+(fast).
+
+The project's own checks ran on the same final netlist and layout.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,237 flops, two captures (r14) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r14) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r14) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.157 times sustained, 99.9% of pins annotated (r14) |
-| Utilization and floorplan | floorplan check on the final database | 52.5% (53 ± 3% allowed), floorplan targets met (r14) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r14_ir.png`: worst VDD 6.61 mV at (783, 798) µm, VSS 6.14 mV at (739, 794) µm, no region over the 19.2 mV criterion (r14) |
-| Hand-off views | `make check-views`, `make check-views-fault` | pass: all 13 views load and match the 129 ports; the abstract without `in_valid` is rejected (r14) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r16) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r16) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r16) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.158 times sustained, 99.9% of pins annotated (r16) |
+| Utilization and floorplan | floorplan check on the final database | 52.8% (53 ± 3% allowed), floorplan targets met (r16) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r16_ir.png`: worst VDD 6.72 mV at (587, 798) µm, VSS 6.09 mV at (617, 794) µm, no region over the 19.2 mV criterion (r16) |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r16) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is run r14's final
-database (the flow and RTL are those of commit 413be58, and later commits
-change only the abstract's TopMetal obstructions, the committed views, the
-pending list and documents). Its hand-off views are built by `make views`
-from that database, with the abstract and the timing models committed
-under `views/`. A clean `make signoff` of the tagged commit does not
-always rebuild that database, since synthesis is not repeatable (run r15,
-under Open items).
-
-The block is **not signed off**. Three sign-off runs on run r14's database
-give its verdicts:
-
-| Run | Commit | Verdict |
-|---|---|---|
-| `make signoff` (`signoff run --record`) | 413be58 | SIGNOFF FAIL: 27 passed; electrical failed only on its stale pending row, which had nothing under it; goals open |
-| `signoff run` | 23958f7 | SIGNOFF OPEN: 30 passed; goals open (`die_aspect` only) |
-| `signoff run --release` | 23958f7 | SIGNOFF FAIL: 30 passed; goals failed (`die_aspect` only) |
-
-The one item that stops the release is the locked goal `die_aspect`,
-written as `width_um / height_um`. Sign-off measures `die_width_um` and
-`die_height_um` but no `width_um` or `height_um`, so the item errors on
-any layout, and a release run allows no open item. The die is 3,016.32 ×
-2,010.96 µm, an aspect of 1.500, inside the goal's 1.48 to 1.52, and its
-area goal is met. The limit misstates the requirement, and the lock is not
-the project's to edit, so the item stays in `signoff/pending` with that
-reason. Every other check of the release run passed, with the figures of
-the Sign-off section (setup +0.154 ns, hold +0.043 ns, IR 0.55% on VDD and
-0.51% on VSS, power 174.3 mW, mutants 27 of 30, coverage 97.6% of lines).
+Release 1.0 is the commit tagged `v1.0`, from run r14's final database
+(commit 413be58's flow and RTL). A clean `make signoff` of that commit
+does not always rebuild that database, since its synthesis was not
+repeatable (run r15). Its sign-off runs on commit 23958f7 gave SIGNOFF OPEN
+(30 passed, `die_aspect` open) and, with `--release`, SIGNOFF FAIL on the
+goals check alone (runs/r14_clean_signoff.rst, section 5).
 
 ## Documents
 
@@ -174,9 +172,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis through global placement, the flow and floorplan checks, the picture |
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
-| `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input), then the final report and GDS (`flow/eco.tcl`) |
+| `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input, and one whose routed TNS is worse than its input's is dropped), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (about two hours on 12 threads, run r14) |
+| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (about two hours on 12 threads, runs r14 and r16) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
@@ -190,28 +188,29 @@ stacks to the rails, and pads clock buffers, in the regions that
 `flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
 sign-off run's IR results, by the criterion of the specification's
 section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
-drop of r14's virus run is 6.61 mV on VDD and 6.14 mV on VSS, 12.6 mV and
-13.1 mV inside the criterion (r11: 6.60 and 6.11 mV; r12: 6.61 and 6.11
-mV). The list is empty, so the stage leaves the grid as built, and the IR
-maps before and after it are the same grid, `runs/img/r14_ir.png` (r11's
-is `runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
+drop of r16's virus run is 6.72 mV on VDD and 6.09 mV on VSS, 12.5 mV and
+13.1 mV inside the criterion (r14: 6.61 and 6.14 mV; r11: 6.60 and 6.11
+mV; r12: 6.61 and 6.11 mV). The list is empty, so the stage leaves the
+grid as built, and the IR maps before and after it are the same grid,
+`runs/img/r16_ir.png` (r14's is `runs/img/r14_ir.png`, r11's
+`runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
 padded no clock buffer, and setup and hold on the flow's estimates read
-−0.409 ns and +0.050 ns both before and after it; in r14 it again added 0
-straps, 0 via stacks and 0 clock buffers.
+−0.409 ns and +0.050 ns both before and after it; in r14 and r16 it again
+added 0 straps, 0 via stacks and 0 clock buffers.
 
 ## Verification
 
 The testbench has nine runs (`sustained`, `virus`, `idle`, `packets`,
 `library`, `resets`, `tap`, `cancel`, `testmode`), all passing on the RTL,
 and on the synthesized and final netlists from random and all-ones starts
-(sign-off's gatesim, runs r11, r12 and r14), with every score packet and notice
+(sign-off's gatesim, runs r11, r12, r14 and r16), with every score packet and notice
 predicted bit for bit by the reference model. `cancel` drives an OSP
 projection that cancels to about 2⁻³² of the FMA product, and `testmode`
 holds `test_mode` high with `scan_en` low and checks that ingest's clock
 gate stays open. The runs reach 97.6% of the RTL's lines and 95.9% of its
 branches (r11, 90% needed). The mutant check catches 27 of 30 mutants over
 all modules (85% needed) and 17 of 20 in control logic (70% needed), in CI
-and in r11's sign-off. The three survivors over all modules change nothing
+and in the sign-off runs of r11, r14 and r16. The three survivors over all modules change nothing
 that the ports can show: the library's clock-gate linger timer (the
 specification states no linger, so no bench assertion checks it), the INV3
 all-ones compare (only a memory fault exercises it, and the bench may not
@@ -230,32 +229,43 @@ Items not met stand in `signoff/pending`, with their figures:
 
 Other open points, outside the pending list:
 
-- Synthesis is not repeatable. Of four syntheses of the same inputs, two
-  gave r14's netlist (131,728 cell lines) and two another (131,696), with
-  the cell counts differing by type, so ABC's mapping differs; the cause
-  was not found. Run r15 (runs/r15_repeat.rst), a clean `make signoff` of
-  the tagged commit, got the other netlist, and its routed database read
-  −0.236 ns of setup at the slow corner on an FMA operand register
-  (r14: −0.021 ns). Its sign-off failed setup by 0.288 ns at the slow
-  corner on 12 LIB-to-FMA endpoints (TNS −2.028 ns) and the rebuilt
-  check of the timing models, and passed everything else that it judged.
-  The LIB-to-FMA paths need margin before routing, and synthesis must be
-  made repeatable or checked.
-
+- Synthesis was not repeatable up to commit 8941467 (run r15,
+  runs/r15_repeat.rst); the cause (identifier order from the unit report
+  pass) and the fix are in runs/r16_repeatable_closure.rst, section 1.
+  `make synth-repeat` checks it in CI; a synthesis on another machine or
+  Yosys build has not been compared.
+- The slow-corner setup margin is 0.069 ns, on the paths from the library's
+  zero flag through a 3.3 ns chain of the sample conversion to the FMA
+  operand registers. Routed, the path closed only after the repair stage
+  buffered four weak drivers on it (record, section 6); the chain itself,
+  the cause, was not restructured. Hold at the fast corner is +0.013 ns at
+  an SRAM data input.
+- The repair stage's setup repair on the routed database inserts no
+  buffers: removing the rebuffer chains that buffering leaves stops the
+  incremental global router there (GRT-0703), whose cause was not found.
+- Each repair round routes every signal net again, so a round's routed
+  result can be worse than its estimate (r16: the second round of the
+  0.5 ns trial read −0.032 ns against −0.018 ns before it, and was
+  dropped).
 - The near-limit repair splits a one-load net into one buffered group
   beside its load, which takes the load pin but not the wire off the
   driver (`place25717/X` in r13's and r14's first round, 278 fF against
-  300 fF); such a driver should be upsized instead. r14's sign-off read
+  300 fF); such a driver should be upsized instead. r16's sign-off read
   no driver over its limit.
 - The repair stage times the port budgets with three corners in one
   session, and read r11's worst port path 0.146 ns better than sign-off
-  does (runs/r11_clean_rebuild.rst). r14 passed with its worst port path
-  at +2.434 ns (output) and its worst setup path inside the block.
+  does (runs/r11_clean_rebuild.rst). r16 passed with its worst port path
+  at +2.739 ns (output) and its worst setup path inside the block.
 - The repair stage aims 10% inside the capacitance limits since commit
-  c3a9234, but not inside the slew limits: r14's worst slew is an SRAM
-  data input at 0.586 ns against 0.595 ns, 1.6% inside.
-- The stage's own last report counts antenna diodes as fanout
-  (`place31159/X`, 9 against 8); sign-off does not (7 against 8).
+  c3a9234, but not inside the slew limits: r16's worst slew is an SRAM
+  data input at 0.575 ns against 0.595 ns, 3.4% inside.
+- The stage's own last report counts antenna diodes as fanout (r14:
+  `place31159/X`, 9 against 8, where sign-off read 7); r16's sign-off
+  reads 6 against 8 at worst.
+- Run r16's stages from the repair on ran in a second checkout of the same
+  files, on a copy of the build folder whose earlier stages had been built
+  from empty in the first; one uninterrupted `make signoff` of ec0de5a
+  from an empty folder has not been run.
 - The clock-gate linger timer has no bench assertion, since the
   specification states no linger; its mutant survives.
 - The kit's extra DRC rules, metal density, dynamic IR drop and current

@@ -387,6 +387,19 @@ Views                 ``make check-views``: all 13 views load and match the
                       ports of ``htd``
 ===================== =========================================================
 
+Two more sign-off runs followed with the files of commit a087f39, which
+holds this run's models and recorded figures, in the second checkout on the
+same database:
+``signoff run signoff/htd.toml --only rebuilt`` passed 4 of 4, and
+``signoff run signoff/htd.toml --release`` (8 threads) gave::
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL htd (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+A release allows no open item, so the pending ``die_aspect`` goal fails
+there; every other check passed.
+
 10 What it means
 ================
 

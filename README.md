@@ -125,6 +125,30 @@ The project's own checks ran on the same final netlist and layout.
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its layout is run r16's final
+database (the flow of commit ec0de5a, whose synthesis repeats), its
+hand-off views are built by `make views` from that database, and the
+abstract and the three timing models are committed under `views/`.
+
+The block is **not signed off**. The sign-off runs on r16's database give
+its verdicts:
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff` (`signoff run --record`) | ec0de5a | SIGNOFF FAIL: 28 passed; rebuilt failed, since the committed models were r14's; goals open |
+| `signoff run --only rebuilt` | a087f39 | 4 of 4 passed on r16's committed models |
+| `signoff run --release` | a087f39 | SIGNOFF FAIL: 30 passed, among them rebuilt (4 of 4) and record (23 of 23); goals failed (`die_aspect` only) |
+
+The one item that stops the release is the locked goal `die_aspect`, as
+for release 1.0: sign-off measures `die_width_um` and `die_height_um` but
+no `width_um` or `height_um`, so the item errors on any layout, and a
+release run allows no open item. The die is 3,016.32 × 2,010.96 µm, an
+aspect of 1.500, inside the goal's 1.48 to 1.52, and its area goal is met.
+Every other check of the release run passed, with the figures of the
+Sign-off section.
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, from run r14's final database

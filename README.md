@@ -38,7 +38,7 @@ on every change. Run r15's miss, 0.288 ns on the LIB-to-FMA paths with the
 other synthesis outcome, is closed by an RTL change (each LIB lane's sample
 converted before the lane select, design review finding P1), the library
 domain clocked earlier by the tree stage, and the repair stage's changes on
-the routed database (section 5 and 6 of the record).
+the routed database (sections 5 and 6 of the record).
 
 The block is **not signed off**: one locked goal, `die_aspect`, is written
 as `width_um / height_um`, figures that sign-off does not measure, so the

@@ -354,7 +354,7 @@ SIGNOFF_OUT ?= build/signoff/htd
 
 ir-map:
 	mkdir -p $(POST_REPORTS)
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir --scale-mv 7 --png $(POST_REPORTS)/htd_ir.png \
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir --scale-mv 7 --png $(POST_REPORTS)/htd_ir.png \
 	  --hotspots $(POST_REPORTS)/hotspots.tcl --run $(SIGNOFF_OUT)
 
 # -----------------------------------------------------------------------------

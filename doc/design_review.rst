@@ -56,42 +56,41 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The table below gives the result of each covering check on run r16, the
-clean rebuild whose sign-off passed every check but the pending
-``die_aspect`` goal and the comparison of the committed timing models,
-which were run r14's until they were replaced by r16's. Bench runs are
+The table below gives the result of each covering check on run r17, the
+uninterrupted clean sign-off of release 1.2, whose sign-off run passed
+every check (its layout equals run r16's byte for byte). Bench runs are
 judged by sign-off's bench check on the RTL and by its gatesim check on the
 synthesized and final netlists.
 
 ==== ================================================ ==========================================
 No.  Check                                            Result
 ==== ================================================ ==========================================
-R1   bench ``+test=library``                          pass (r16 sign-off)
+R1   bench ``+test=library``                          pass (r17 sign-off)
 R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 6.0% and virus 1.158 times
-     ``make -C tests/power check``                    sustained (r16 final netlist)
-R3   bench ``+test=library``                          pass (r16)
-R4   bench ``+test=library``                          pass (r16)
-R5   bench ``+test=library``                          pass (r16)
-R6   bench ``+test=resets``; gatesim from random and  pass (r16 sign-off, 18 of 18 gatesim
+     ``make -C tests/power check``                    sustained (r17 final netlist)
+R3   bench ``+test=library``                          pass (r17)
+R4   bench ``+test=library``                          pass (r17)
+R5   bench ``+test=library``                          pass (r17)
+R6   bench ``+test=resets``; gatesim from random and  pass (r17 sign-off, 18 of 18 gatesim
      all-ones starts                                  items)
-R7   bench ``+test=tap``                              pass (r16)
-R8   floorplan check                                  pass, 52.8% utilization (r16)
-R9   global routing                                   no overflow in r16 (6.59 m of wire)
-m1   hold at every corner (sign-off slack check)      +0.013 ns or more in every mode (r16)
-m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r16)
-m3   bench ``+test=tap``                              pass (r16)
-m4   bench ``+test=library``                          pass (r16)
-m5   bench ``+test=resets``                           pass (r16)
-S1   bench ``+test=library``                          pass (r16)
-S2   bench ``+test=library``                          pass (r16)
-S3   bench ``+test=tap``                              pass (r16)
-S4   bench ``+test=virus``, ``+test=sustained``       pass (r16)
-S5   bench ``+test=packets``                          pass (r16)
-S6   bench ``+test=packets``                          pass (r16)
-T1   RTL assertion on every bench run                 pass (r16)
+R7   bench ``+test=tap``                              pass (r17)
+R8   floorplan check                                  pass, 52.8% utilization (r17)
+R9   global routing                                   no overflow in r17 (6.59 m of wire, as r16)
+m1   hold at every corner (sign-off slack check)      +0.013 ns or more in every mode (r17)
+m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r17)
+m3   bench ``+test=tap``                              pass (r17)
+m4   bench ``+test=library``                          pass (r17)
+m5   bench ``+test=resets``                           pass (r17)
+S1   bench ``+test=library``                          pass (r17)
+S2   bench ``+test=library``                          pass (r17)
+S3   bench ``+test=tap``                              pass (r17)
+S4   bench ``+test=virus``, ``+test=sustained``       pass (r17)
+S5   bench ``+test=packets``                          pass (r17)
+S6   bench ``+test=packets``                          pass (r17)
+T1   RTL assertion on every bench run                 pass (r17)
 P1   every bench run; sign-off slack check at the     pass; setup +0.069 ns at the slow corner,
      slow corner                                      worst path ``u_library.zero_q2`` to
-                                                      ``u_inv.operand_a[19]`` (r16 sign-off)
+                                                      ``u_inv.operand_a[19]`` (r17 sign-off)
 ==== ================================================ ==========================================
 
 2 Second review

@@ -20,14 +20,11 @@ derived in the specification (htd block: specification), section 8.
 
 Figures that a later run can change are given for run r16, a clean
 rebuild, unless another run is named with them; the committed abstract and
-timing models are r16's. The block is not signed off. The locked goal
-``die_aspect`` is written with figures (``width_um``, ``height_um``) that
-sign-off does not measure, so the goal cannot be evaluated (section 10). Of
-the other checks of r16's sign-off run, only the comparison of the committed
-timing models failed, since they were still run r14's; r16's models are
-committed since, and that check passes on them. Every other check passed.
-The sign-off is recorded in the run record (Run r16: repeatable synthesis
-and the LIB-to-FMA paths, clean rebuild), section 8.
+timing models are r16's. Run r17, the uninterrupted clean sign-off of
+release 1.2, rebuilt the same final database byte for byte, so every r16
+figure here is also r17's. The block is signed off at release 1.2: r17's
+sign-off run and its release run both gave SIGNOFF PASS (Run r17: one
+uninterrupted clean sign-off, release 1.2).
 
 2 Outline
 =========
@@ -392,23 +389,16 @@ see the following.
 10 Known limitations
 ====================
 
-The block is not signed off. The r16 sign-off run met setup and hold in
-every mode and corner, and the item below stands open in the project's
-pending list.
-
-================ ==================================================================
-Item             Open at r16
-================ ==================================================================
-Die aspect goal  the locked goal is written with figures (``width_um``,
-                 ``height_um``) that sign-off does not measure, so it cannot be
-                 evaluated. The die's aspect is 1.500, inside the goal
-================ ==================================================================
+The block is signed off at release 1.2, with an empty pending list. The
+points below remain for the chip team.
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
 closed since r14. The worst SRAM output in r16 (``u_pivot`` ``A_DOUT[55]``)
 carries 55.48 fF against its 64 fF limit at the slow corner. The setup
 margin at the slow corner is 0.069 ns and the hold margin at the fast corner
-0.013 ns (r16), both inside the block. The kit's extra DRC rules and its
-density checks were not run on r16's layout.
+0.013 ns (r16 and r17), both inside the block. The kit's extra DRC rules
+were run on release 1.2's layout: 91 of the 272 rules gave no marker, and
+the other 181 did not finish, so they count as not run. The density
+checks were not run.
 Dynamic IR drop and current density were not analysed. The access to the
 VSS pins (4.1) is not an item of the pending list.

@@ -90,5 +90,10 @@ r16   ec0de5a    clean        +0.069   0         +0.013   0         0    52.8%, 
                  miss),
                  views,
                  sign-off
+r17   0973ce9    uninter-     +0.069   0         +0.013   0         0    52.8%, 5.77  SIGNOFF PASS from one clean
+                 rupted clean                                            mm² core     command and with --release;
+                 make signoff                                                         layout byte-equal to r16's;
+                 and release                                                          release 1.2
+                 run
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

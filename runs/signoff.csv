@@ -10,6 +10,7 @@ htd,bench_virus_start_ns,2.8559e+06
 htd,cell_area_um2,1.36278e+06
 htd,core_area_um2,5.76531e+06
 htd,die_area_um2,6.0657e+06
+htd,die_aspect,1.49994
 htd,excepted_endpoints,11726
 htd,exceptions,20
 htd,hold_slack_ns,0.013305

@@ -8,43 +8,31 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r16_routed.png)
+![Routed layout](runs/img/r17_routed.png)
 
-The routed layout above (run r16) shows the four macro rows: the inversion
-memories on top, the library, correlation and coefficient memories below,
-with the FMA and inversion sequencer in the upper logic band and ingest,
-correlation and scoring in the lower one. Supply nets are hidden.
+The routed layout above (run r17, release 1.2) shows the four macro rows:
+the inversion memories on top, the library, correlation and coefficient
+memories below, with the FMA and inversion sequencer in the upper logic
+band and ingest, correlation and scoring in the lower one. Supply nets are
+hidden.
 
 ## Status
 
-The figures below come from run r16 (runs/r16_repeatable_closure.rst), at
-commit ec0de5a: `make signoff NUM_CORES=12` from an empty build folder
-through detailed routing, and, from the routed database on, the repair
-stage of ec0de5a, the final report and GDS, the hand-off views, the whole
-sign-off run and the project's own checks, in a second checkout of the same
-files on a copy of that build (every stage reruns on the content of its
-inputs, so the later stages are those that a single `make signoff` of
-ec0de5a runs). Its sign-off closes setup and hold in every mode and corner
-and passes electrical, routing, DRC, LVS, IR drop, power, mutants, coverage
-and the rest. It ended SIGNOFF FAIL only on the `rebuilt` check, since the
-committed timing models were still run r14's; the models of this layout
-were then committed, and `signoff run --only rebuilt` passes 4 of 4 on it.
+The block is **signed off** at release 1.2 (tag `v1.2`). Run r17
+(runs/r17_release_signoff.rst) is one uninterrupted `make signoff
+NUM_CORES=12` of commit 0973ce9 from an empty build folder, with nothing
+done by hand. Its sign-off run gave SIGNOFF PASS (30 passed), and
+`signoff run signoff/htd.toml --release`, run afterwards on the same
+database, gave SIGNOFF PASS as well. The project's own checks passed on the
+same netlist and layout. Commits after 0973ce9 up to the tag change only
+documents, run records, the IR map script and its make recipe, and a
+configuration for the kit's extra DRC rules, none of which a flow stage
+reads.
 
-Run r16 is the first clean rebuild since synthesis was made repeatable:
-five syntheses of one commit, and the flow's, `make synth-repeat`'s and a
-fresh clone's after the RTL change below, each gave one netlist
-(runs/r16_repeatable_closure.rst, section 1), and `make ci-flow` checks it
-on every change. Run r15's miss, 0.288 ns on the LIB-to-FMA paths with the
-other synthesis outcome, is closed by an RTL change (each LIB lane's sample
-converted before the lane select, design review finding P1), the library
-domain clocked earlier by the tree stage, and the repair stage's changes on
-the routed database (sections 5 and 6 of the record).
-
-The block is **not signed off**: one locked goal, `die_aspect`, is written
-as `width_um / height_um`, figures that sign-off does not measure, so the
-item errors whatever the layout (the die's aspect is 1.500, inside the
-goal's 1.48 to 1.52). It stands in `signoff/pending` with that reason, and
-the best verdict that any layout can reach is SIGNOFF OPEN.
+Run r17 rebuilt run r16's layout byte for byte (the final database and DEF
+are identical), so the single command now reproduces what r16 built in two
+checkouts. The corrected locked goal `die_aspect` reads `die_width_um /
+die_height_um` and computes 1.4999 on this die.
 
 The RTL changed twice since its freeze at d931a49: commit c04947a stores
 two entries of INV's coefficient queue, the only ones that any input can
@@ -58,23 +46,24 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.069 ns, TNS 0; typical +2.106 ns, fast +2.755 ns; shift +6.995 ns slow | r16 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.047 ns slow, +0.023 ns typical, +0.013 ns fast, in every mode | r16 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r16 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r16, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.069 ns, TNS 0; typical +2.106 ns, fast +2.755 ns; shift +6.995 ns slow | r17 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.047 ns slow, +0.023 ns typical, +0.013 ns fast, in every mode | r17 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r17 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r17, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.8% routed | r16 |
-| Placed cells | about 31,000 (estimate) | 63,460 logic cells synthesized (flat), 83,971 placed with tree, repair and diodes, see the specification, section 5 | r16 sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.72 mV (0.56%), VSS 6.09 mV (0.51%) at the virus run's power (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r16 sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 114.0 mW of standard-cell power, 6.0% | r16, `tests/power` |
-| Virus power | above sustained | 132.0 mW against 114.0 mW, 1.158 times | r16, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules; extra rules not run); routing check clean; LVS clean | r16 sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.8% routed | r17 |
+| Placed cells | about 31,000 (estimate) | 63,460 logic cells synthesized (flat), 83,971 placed with tree, repair and diodes, see the specification, section 5 | r17 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.72 mV (0.56%), VSS 6.09 mV (0.51%) at the virus run's power (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r17 sign-off |
+| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 114.0 mW of standard-cell power, 6.0% | r17, `tests/power` |
+| Virus power | above sustained | 132.0 mW against 114.0 mW, 1.158 times | r17, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules), the kit's extra rules run on their own: 91 of 272 clean, 181 not finished; routing check clean; LVS clean | r17 sign-off |
 
 ## Sign-off
 
-The whole sign-off run on run r16's layout (`signoff run signoff/htd.toml
---record`, figures in `runs/signoff.csv`) gave these results by check.
+The sign-off run of run r17's `make signoff` (`signoff run
+signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF PASS
+with these results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -83,15 +72,15 @@ The whole sign-off run on run r16's layout (`signoff run signoff/htd.toml
 | coverage | pass | 97.6% of lines, 95.9% of branches |
 | mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 18 of 18 items |
-| placement, macros, grid, antenna, routing | pass | no routing marker, open or short on 83,969 signal nets |
+| placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
 | power | pass | 174.6 mW in the virus window (typical corner), 100% of 276,221 pins annotated |
 | ir | pass | 0.56% on VDD, 0.51% on VSS (limit 1.6%) |
-| drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
+| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately, see Release 1.2); 13 of 13 LVS items |
 | slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.069 ns and hold +0.013 ns at worst |
 | electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[25]` 0.575 ns against 0.595 ns, SRAM output `u_pivot.u_macro/A_DOUT[55]` 55.48 fF against 64 fF, fanout 6 against 8 |
-| rebuilt | fail | the committed timing models were run r14's; this layout's models are committed since, and `signoff run --only rebuilt` passes 4 of 4 |
-| goals | open | `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area met; `die_aspect` errors (pending) |
-| record | written | 21 figures |
+| rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
+| goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
+| record | written | 22 figures (`die_aspect` added) |
 
 Worst slack by mode and corner (ns), with the worst path's ends, from the
 sign-off report:
@@ -114,16 +103,34 @@ The project's own checks ran on the same final netlist and layout.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r16) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r16) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r16) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.158 times sustained, 99.9% of pins annotated (r16) |
-| Utilization and floorplan | floorplan check on the final database | 52.8% (53 ± 3% allowed), floorplan targets met (r16) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r16_ir.png`: worst VDD 6.72 mV at (587, 798) µm, VSS 6.09 mV at (617, 794) µm, no region over the 19.2 mV criterion (r16) |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r16) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r17) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r17) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r17) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.158 times sustained, 99.9% of pins annotated (r17) |
+| Utilization and floorplan | floorplan check on the final database | 52.8% (53 ± 3% allowed), floorplan targets met (r17) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r17_ir.png`: worst VDD 6.72 mV at (587, 798) µm, VSS 6.09 mV at (617, 794) µm, no region over the 19.2 mV criterion (r17) |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r17) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`, and the block is signed off there.
+Its layout is run r17's final database, built by one `make signoff
+NUM_CORES=12` of commit 0973ce9 from an empty build folder; the abstract and
+the three timing models under `views/` are that layout's (committed for
+release 1.1 from the identical layout of run r16).
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff NUM_CORES=12` (its `signoff run --record`) | 0973ce9 | SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record |
+| `signoff run signoff/htd.toml --release` (12 threads, no other sign-off run active) | 0973ce9 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
+| `signoff run signoff/htd_extra_drc.toml --only drc` (the kit's extra rules) | 0973ce9 (run r17's GDS) | not finished: the 4 parts holding 91 rules (latch-up LU.a, LU.d, LU.d1 and 88 metal and via rules) found 0 markers; the 2 parts holding LU.c, LU.c1 and 179 front-end rules had not ended after 2 h 35 min |
+
+Against release 1.1 the layout is unchanged. What changed is the locked
+goal `die_aspect`, which now names figures that sign-off measures, so the
+item that stopped releases 1.0 and 1.1 passes at 1.4999.
 
 ## Release 1.1
 
@@ -198,7 +205,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
 | `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input, and one whose routed TNS is worse than its input's is dropped), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (about two hours on 12 threads, runs r14 and r16) |
+| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; about two hours in runs r14 and r16) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
@@ -212,14 +219,16 @@ stacks to the rails, and pads clock buffers, in the regions that
 `flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
 sign-off run's IR results, by the criterion of the specification's
 section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
-drop of r16's virus run is 6.72 mV on VDD and 6.09 mV on VSS, 12.5 mV and
+drop of r17's virus run (the same as r16's) is 6.72 mV on VDD and 6.09 mV on VSS, 12.5 mV and
 13.1 mV inside the criterion (r14: 6.61 and 6.14 mV; r11: 6.60 and 6.11
 mV; r12: 6.61 and 6.11 mV). The list is empty, so the stage leaves the
 grid as built, and the IR maps before and after it are the same grid,
-`runs/img/r16_ir.png` (r14's is `runs/img/r14_ir.png`, r11's
+`runs/img/r17_ir.png`, which gives each panel's net and worst drop, a colour
+scale in mV and the criterion with the count of regions over it (r16's is
+`runs/img/r16_ir.png`, r14's is `runs/img/r14_ir.png`, r11's
 `runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
 padded no clock buffer, and setup and hold on the flow's estimates read
-−0.409 ns and +0.050 ns both before and after it; in r14 and r16 it again
+−0.409 ns and +0.050 ns both before and after it; in r14, r16 and r17 it again
 added 0 straps, 0 via stacks and 0 clock buffers.
 
 ## Verification
@@ -227,14 +236,14 @@ added 0 straps, 0 via stacks and 0 clock buffers.
 The testbench has nine runs (`sustained`, `virus`, `idle`, `packets`,
 `library`, `resets`, `tap`, `cancel`, `testmode`), all passing on the RTL,
 and on the synthesized and final netlists from random and all-ones starts
-(sign-off's gatesim, runs r11, r12, r14 and r16), with every score packet and notice
+(sign-off's gatesim, runs r11, r12, r14, r16 and r17), with every score packet and notice
 predicted bit for bit by the reference model. `cancel` drives an OSP
 projection that cancels to about 2⁻³² of the FMA product, and `testmode`
 holds `test_mode` high with `scan_en` low and checks that ingest's clock
 gate stays open. The runs reach 97.6% of the RTL's lines and 95.9% of its
 branches (r11, 90% needed). The mutant check catches 27 of 30 mutants over
 all modules (85% needed) and 17 of 20 in control logic (70% needed), in CI
-and in the sign-off runs of r11, r14 and r16. The three survivors over all modules change nothing
+and in the sign-off runs of r11, r14, r16 and r17. The three survivors over all modules change nothing
 that the ports can show: the library's clock-gate linger timer (the
 specification states no linger, so no bench assertion checks it), the INV3
 all-ones compare (only a memory fault exercises it, and the bench may not
@@ -245,25 +254,17 @@ finding (T1): the queue now stores the two entries that can be filled.
 
 ## Open items
 
-Items not met stand in `signoff/pending`, with their figures:
+The pending list (`signoff/pending`) is empty: every check of the sign-off
+passes. The points below are open outside it.
 
-| Item | Figure | Cause |
-|---|---|---|
-| goals, `die_aspect` | the die is 3,016.32 × 2,010.96 µm, aspect 1.500 (goal 1.48 to 1.52) | limit: the locked goal is written as `width_um / height_um`, figures that sign-off does not measure (it reports `die_width_um` and `die_height_um`), so the item errors on any layout; the lock is not the project's to edit. The die area goal, which sign-off does measure, is met (6,065,700 µm²) |
-
-Other open points, outside the pending list:
-
-- Synthesis was not repeatable up to commit 8941467 (run r15,
-  runs/r15_repeat.rst); the cause (identifier order from the unit report
-  pass) and the fix are in runs/r16_repeatable_closure.rst, section 1.
-  `make synth-repeat` checks it in CI; a synthesis on another machine or
-  Yosys build has not been compared.
 - The slow-corner setup margin is 0.069 ns, on the paths from the library's
   zero flag through a 3.3 ns chain of the sample conversion to the FMA
   operand registers. Routed, the path closed only after the repair stage
-  buffered four weak drivers on it (record, section 6); the chain itself,
-  the cause, was not restructured. Hold at the fast corner is +0.013 ns at
-  an SRAM data input.
+  buffered four weak drivers on it (runs/r16_repeatable_closure.rst,
+  section 6). Hold at the fast corner is +0.013 ns at an SRAM data input.
+- Synthesis repeats on this machine (runs/r16_repeatable_closure.rst,
+  section 1, and run r17); a synthesis on another machine or Yosys build
+  has not been compared.
 - The repair stage's setup repair on the routed database inserts no
   buffers: removing the rebuffer chains that buffering leaves stops the
   incremental global router there (GRT-0703), whose cause was not found.
@@ -274,23 +275,23 @@ Other open points, outside the pending list:
 - The near-limit repair splits a one-load net into one buffered group
   beside its load, which takes the load pin but not the wire off the
   driver (`place25717/X` in r13's and r14's first round, 278 fF against
-  300 fF); such a driver should be upsized instead. r16's sign-off read
-  no driver over its limit.
+  300 fF); such a driver should be upsized instead. r16's and r17's
+  sign-offs read no driver over its limit.
 - The repair stage times the port budgets with three corners in one
   session, and read r11's worst port path 0.146 ns better than sign-off
-  does (runs/r11_clean_rebuild.rst). r16 passed with its worst port path
-  at +2.739 ns (output) and its worst setup path inside the block.
+  does (runs/r11_clean_rebuild.rst). r16 and r17 passed with the worst
+  port path at +2.739 ns (output) and its worst setup path inside the block.
 - The repair stage aims 10% inside the capacitance limits since commit
-  c3a9234, but not inside the slew limits: r16's worst slew is an SRAM
+  c3a9234, but not inside the slew limits: r17's worst slew is an SRAM
   data input at 0.575 ns against 0.595 ns, 3.4% inside.
 - The stage's own last report counts antenna diodes as fanout (r14:
-  `place31159/X`, 9 against 8, where sign-off read 7); r16's sign-off
+  `place31159/X`, 9 against 8, where sign-off read 7); r17's sign-off
   reads 6 against 8 at worst.
-- Run r16's stages from the repair on ran in a second checkout of the same
-  files, on a copy of the build folder whose earlier stages had been built
-  from empty in the first; one uninterrupted `make signoff` of ec0de5a
-  from an empty folder has not been run.
 - The clock-gate linger timer has no bench assertion, since the
   specification states no linger; its mutant survives.
-- The kit's extra DRC rules, metal density, dynamic IR drop and current
-  density were not run.
+- The kit's extra DRC rules were run once, on release 1.2's GDS. Four of
+  their six parts (91 rules) ended with no marker; the other two (LU.c,
+  LU.c1 and 179 front-end rules) had not ended after 2 h 35 min and gave no
+  result, so they count as not run (runs/r17_release_signoff.rst,
+  section 6). Metal density, dynamic IR drop and current density were not
+  run.

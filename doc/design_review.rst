@@ -141,8 +141,9 @@ T1   INV's six-entry coefficient queue never      minor    Two entries are store
 4 Findings from timing closure
 ==============================
 
-A timing report on a clean rebuild gave the case below; the RTL change it
-led to is the only one since T1.
+Timing reports on clean rebuilds gave the cases below. P1 changed the RTL
+after run r15, and P2 to P4 after run r17, each with the same values at
+every port.
 
 ==== ============================================ ======== ============================================ ================================
 No.  Failing case                                 Severity Fix                                          Covered by
@@ -154,4 +155,19 @@ P1   The LIB read register and the operand        serious  Each lane's sample ha
      missed setup by 0.288 ns at the slow corner,
      and with the library clocked earlier the
      lane field's path still missed
+P2   The library's empty-slot flag gates all 64   serious  The flag goes to the inversion unit beside   every bench run (same values);
+     read bits ahead of the four converters, so            the read word and zeroes the selected        sign-off slack check at the
+     one flip-flop and its buffer tree start               lane's sample and converted value            slow corner
+     every LIB-to-operand path: run r16 closed             (``inv_zero``, ``lib_zero``)
+     them at +0.069 ns only after the repair
+     buffered weak drivers on them
+P3   The converter's negation and leading-one     serious  Negation by an OR prefix tree kept through   ``make -C tests/conv check``
+     loop map to ripple chains of about 2.2 ns             synthesis, normalization in four shift       (all 65,536 samples against
+     and 1.5 ns at the slow corner: with P2                stages of 8, 4, 2 and 1 bits                 the model); every bench run
+     fixed, the LIB read register started the              (``htd_inv_conv``)
+     worst placed paths at -0.60 ns
+P4   The FMA's rounding increment maps to a       serious  AND prefix tree kept through synthesis;      equivalence of stage 5 with
+     ripple chain of about 2.5 ns into the                 both exponents' range decided before the     the earlier RTL (Yosys
+     result register: -0.25 ns on the placed               carry selects one (``htd_fma``, stage 5)     ``equiv_induct``); every bench
+     design once P2 and P3 were fixed                                                                   run
 ==== ============================================ ======== ============================================ ================================

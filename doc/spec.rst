@@ -351,7 +351,13 @@ word, sample n in bits 16(n mod 4) + 15 to 16(n mod 4) of word 15s + ⌊n/4⌋.
 The stored OSP filters take words 360 to 479, filter 8 + f in words
 360 + 15f onward, in the same layout. A slot is marked empty by its first
 sample write and full when its load completes, and an empty slot reads as
-zero. The library holds loads for the inversion unit only between two loads.
+zero. The library sends its empty flag to the inversion unit beside the read
+word, and the unit zeroes the selected lane's sample and its converted
+value, which for a zero sample is +0 as well. The flag thus reaches the FMA
+operand registers through the last selects only, not through the four
+sample converters (design review, finding P2). Each converter normalizes
+in four shift stages of 8, 4, 2 and 1 bits (finding P3). The library holds
+loads for the inversion unit only between two loads.
 
 5.5 Scoring
 -----------

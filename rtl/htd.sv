@@ -110,6 +110,7 @@ module htd #(
   logic [63:0]  inv_lib_wdata;
   logic [63:0]  inv_lib_wmask;
   logic [63:0]  inv_lib_rdata;
+  logic         inv_lib_zero;
   logic         coef_valid;
   logic         coef_ready;
   logic [1:0]   coef_op;
@@ -421,6 +422,7 @@ module htd #(
     .lib_wdata     (inv_lib_wdata),
     .lib_wmask     (inv_lib_wmask),
     .lib_rdata     (inv_lib_rdata),
+    .lib_zero      (inv_lib_zero),
     .bg_count      (bg_count),
     .lib_version   (lib_version),
     .coef_valid    (coef_valid),
@@ -570,6 +572,7 @@ module htd #(
     .inv_wdata (inv_lib_wdata),
     .inv_wmask (inv_lib_wmask),
     .inv_rdata (inv_lib_rdata),
+    .inv_zero  (inv_lib_zero),
     .mem_en    (lib_mem_en),
     .mem_we    (lib_mem_we),
     .mem_addr  (lib_mem_addr),

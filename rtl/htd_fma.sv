@@ -328,24 +328,67 @@ module htd_fma (
 
   logic        round_up;
   logic [24:0] rounded;
-  logic [22:0] rounded_fraction;
+  logic signed [10:0] exp_up;
   logic signed [10:0] final_exp;
   logic [22:0] final_fraction;
+  logic        overflow;
+  logic        underflow;
   logic [31:0] packed_result;
 
   assign round_up = s4_round && (s4_sticky || s4_significand[0]);
-  assign rounded  = {1'b0, s4_significand} + {24'd0, round_up};
-  assign rounded_fraction = rounded[22:0];
 
-  always_comb begin
-    if (rounded[24]) begin
-      final_exp      = s4_exp + 11'sd1;
-      final_fraction = 23'd0;
-    end else begin
-      final_exp      = s4_exp;
-      final_fraction = rounded_fraction;
+  // Rounding increment
+  // Bit i of the sum flips when round_up is set and every bit below it is
+  // one. The AND prefix is a Kogge-Stone tree whose levels are kept through
+  // synthesis: left to ABC's area mapping, the increment became a ripple
+  // chain of about 2.5 ns at the slow corner into the result register
+  // (run r18's placed design).
+  (* keep *) logic [23:0] ones_1;
+  (* keep *) logic [23:0] ones_2;
+  (* keep *) logic [23:0] ones_4;
+  (* keep *) logic [23:0] ones_8;
+  (* keep *) logic [23:0] ones_16;
+
+  for (genvar i = 0; i < 24; i++) begin : g_prefix
+    if (i >= 1) begin : g_1
+      assign ones_1[i] = s4_significand[i] & s4_significand[i-1];
+    end else begin : g_1_low
+      assign ones_1[i] = s4_significand[i];
+    end
+    if (i >= 2) begin : g_2
+      assign ones_2[i] = ones_1[i] & ones_1[i-2];
+    end else begin : g_2_low
+      assign ones_2[i] = ones_1[i];
+    end
+    if (i >= 4) begin : g_4
+      assign ones_4[i] = ones_2[i] & ones_2[i-4];
+    end else begin : g_4_low
+      assign ones_4[i] = ones_2[i];
+    end
+    if (i >= 8) begin : g_8
+      assign ones_8[i] = ones_4[i] & ones_4[i-8];
+    end else begin : g_8_low
+      assign ones_8[i] = ones_4[i];
+    end
+    if (i >= 16) begin : g_16
+      assign ones_16[i] = ones_8[i] & ones_8[i-16];
+    end else begin : g_16_low
+      assign ones_16[i] = ones_8[i];
     end
   end
+
+  assign rounded[0]  = s4_significand[0] ^ round_up;
+  assign rounded[24] = round_up & ones_16[23];
+  for (genvar i = 1; i < 24; i++) begin : g_increment
+    assign rounded[i] = s4_significand[i] ^ (round_up & ones_16[i-1]);
+  end
+
+  // Range of both exponents, chosen by the carry out of the rounding
+  assign exp_up         = s4_exp + 11'sd1;
+  assign final_exp      = rounded[24] ? exp_up : s4_exp;
+  assign final_fraction = rounded[24] ? 23'd0 : rounded[22:0];
+  assign overflow       = rounded[24] ? (exp_up >= 11'sd255) : (s4_exp >= 11'sd255);
+  assign underflow      = rounded[24] ? (exp_up <= 11'sd0) : (s4_exp <= 11'sd0);
 
   always_comb begin
     if (s4_nan) begin
@@ -354,9 +397,9 @@ module htd_fma (
       packed_result = {s4_inf_sign, 8'hff, 23'd0};
     end else if (s4_zero) begin
       packed_result = 32'd0;
-    end else if (final_exp >= 11'sd255) begin
+    end else if (overflow) begin
       packed_result = {s4_sign, 8'hff, 23'd0};
-    end else if (final_exp <= 11'sd0) begin
+    end else if (underflow) begin
       packed_result = 32'd0;
     end else begin
       packed_result = {s4_sign, final_exp[7:0], final_fraction};

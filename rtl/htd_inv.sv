@@ -24,6 +24,7 @@ module htd_inv (
   output logic [63:0]  lib_wdata,
   output logic [63:0]  lib_wmask,
   input  logic [63:0]  lib_rdata,
+  input  logic         lib_zero,
   input  logic [3:0]   bg_count,
   input  logic [7:0]   lib_version,
 
@@ -968,7 +969,7 @@ module htd_inv (
   assign inv_word   = inv_rdata[64*op.bank +: 64];
   assign inv_value  = op.half ? inv_word[63:32] : inv_word[31:0];
   assign piv_value  = op.half ? piv_rdata[63:32] : piv_rdata[31:0];
-  assign lib_sample = lib_rdata[16*op.lane +: 16];
+  assign lib_sample = lib_zero ? 16'd0 : lib_rdata[16*op.lane +: 16];
 
   // Each lane's sample is converted on its own, and the lane is selected
   // after the conversion. With one converter behind the lane select, the
@@ -984,7 +985,10 @@ module htd_inv (
     );
   end
 
-  assign lib_value = lib_lane_value[op.lane];
+  // An empty slot's read is zeroed after the conversion, whose value for a
+  // zero sample is +0, so the flag reaches the operand registers through
+  // the last selects only.
+  assign lib_value = lib_zero ? 32'd0 : lib_lane_value[op.lane];
 
   htd_inv_seed u_seed (
     .divisor (recip_d),
@@ -1493,12 +1497,10 @@ module htd_inv (
   // =========================================================================
 
   logic [30:0] threshold_first;
-  logic [30:0] threshold_now;
   logic        divisor_ok;
 
   assign threshold_first = (best_value[30:23] <= 8'd20) ? 31'd0
                          : {best_value[30:23] - 8'd20, best_value[22:0]};
-  assign threshold_now   = (step == 6'd0) ? threshold_first : threshold;
   assign divisor_ok      = !recip_d[31] && (recip_d[30:23] != 8'd0) && (recip_d[30:23] != 8'd255);
 
   // =========================================================================
@@ -1530,7 +1532,18 @@ module htd_inv (
   end
 
   assign round_end = (slot == 3'd7) && (round == round_last);
-  assign elimination_end = (step == order) || !best_valid || (best_value[30:0] <= threshold_now);
+  // Elimination ends at a pivot magnitude at or below the threshold. In
+  // step 0 the threshold is the pivot itself scaled by 2^-20 (or zero),
+  // which only a zero pivot reaches, so that step tests for zero. The
+  // compare then starts at the registers in parallel with the step decode,
+  // not behind the threshold's subtraction and select, which set the worst
+  // placed path into band_lost after finding P4 (run r18). The identity
+  // holds for every input (SAT miter, run record r18).
+  logic below_threshold;
+
+  assign below_threshold = (step == 6'd0) ? (best_value[30:0] == 31'd0)
+                                          : (best_value[30:0] <= threshold);
+  assign elimination_end = (step == order) || !best_valid || below_threshold;
 
   function automatic logic [7:0] below(input logic [5:0] count);
     logic [7:0] mask;

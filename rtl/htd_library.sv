@@ -32,6 +32,7 @@ module htd_library (
   input  logic [63:0] inv_wdata,
   input  logic [63:0] inv_wmask,
   output logic [63:0] inv_rdata,
+  output logic        inv_zero,
 
   output logic        mem_en,
   output logic        mem_we,
@@ -189,7 +190,12 @@ module htd_library (
     end
   end
 
-  assign inv_rdata = mem_rdata & {64{~zero_q2}};
+  // A read of an empty slot returns zeros. The flag goes to the inversion
+  // unit beside the data and is applied there after the sample conversion:
+  // gating all 64 read bits here put its buffer tree and the whole
+  // conversion on every LIB-to-operand path (run r16, setup +0.069 ns).
+  assign inv_rdata = mem_rdata;
+  assign inv_zero  = zero_q2;
 
   // -------------------------------------------------------------------------
   // Memory port

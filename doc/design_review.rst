@@ -56,41 +56,46 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The table below gives the result of each covering check on run r17, the
-uninterrupted clean sign-off of release 1.2, whose sign-off run passed
-every check (its layout equals run r16's byte for byte). Bench runs are
+The table below gives the result of each covering check on run r18b, the
+uninterrupted clean sign-off of release 1.3, whose sign-off run passed
+every check. Bench runs are
 judged by sign-off's bench check on the RTL and by its gatesim check on the
 synthesized and final netlists.
 
 ==== ================================================ ==========================================
 No.  Check                                            Result
 ==== ================================================ ==========================================
-R1   bench ``+test=library``                          pass (r17 sign-off)
-R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 6.0% and virus 1.158 times
-     ``make -C tests/power check``                    sustained (r17 final netlist)
-R3   bench ``+test=library``                          pass (r17)
-R4   bench ``+test=library``                          pass (r17)
-R5   bench ``+test=library``                          pass (r17)
-R6   bench ``+test=resets``; gatesim from random and  pass (r17 sign-off, 18 of 18 gatesim
+R1   bench ``+test=library``                          pass (r18b sign-off)
+R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 5.8% and virus 1.154 times
+     ``make -C tests/power check``                    sustained (r18b final netlist)
+R3   bench ``+test=library``                          pass (r18b)
+R4   bench ``+test=library``                          pass (r18b)
+R5   bench ``+test=library``                          pass (r18b)
+R6   bench ``+test=resets``; gatesim from random and  pass (r18b sign-off, 18 of 18 gatesim
      all-ones starts                                  items)
-R7   bench ``+test=tap``                              pass (r17)
-R8   floorplan check                                  pass, 52.8% utilization (r17)
-R9   global routing                                   no overflow in r17 (6.59 m of wire, as r16)
-m1   hold at every corner (sign-off slack check)      +0.013 ns or more in every mode (r17)
-m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r17)
-m3   bench ``+test=tap``                              pass (r17)
-m4   bench ``+test=library``                          pass (r17)
-m5   bench ``+test=resets``                           pass (r17)
-S1   bench ``+test=library``                          pass (r17)
-S2   bench ``+test=library``                          pass (r17)
-S3   bench ``+test=tap``                              pass (r17)
-S4   bench ``+test=virus``, ``+test=sustained``       pass (r17)
-S5   bench ``+test=packets``                          pass (r17)
-S6   bench ``+test=packets``                          pass (r17)
-T1   RTL assertion on every bench run                 pass (r17)
-P1   every bench run; sign-off slack check at the     pass; setup +0.069 ns at the slow corner,
-     slow corner                                      worst path ``u_library.zero_q2`` to
-                                                      ``u_inv.operand_a[19]`` (r17 sign-off)
+R7   bench ``+test=tap``                              pass (r18b)
+R8   floorplan check                                  pass, 52.6% utilization (r18b)
+R9   global routing                                   no overflow in r18 (6.64 m of wire)
+m1   hold at every corner (sign-off slack check)      +0.018 ns or more in every mode (r18b)
+m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r18b)
+m3   bench ``+test=tap``                              pass (r18b)
+m4   bench ``+test=library``                          pass (r18b)
+m5   bench ``+test=resets``                           pass (r18b)
+S1   bench ``+test=library``                          pass (r18b)
+S2   bench ``+test=library``                          pass (r18b)
+S3   bench ``+test=tap``                              pass (r18b)
+S4   bench ``+test=virus``, ``+test=sustained``       pass (r18b)
+S5   bench ``+test=packets``                          pass (r18b)
+S6   bench ``+test=packets``                          pass (r18b)
+T1   RTL assertion on every bench run                 pass (r18b)
+P1   every bench run; sign-off slack check at the     pass; setup +0.276 ns at the slow corner,
+     slow corner                                      worst path ``u_score.coef_ready`` to
+                                                      ``u_inv.inv_addr[27]`` (r18b sign-off)
+P2   every bench run; sign-off slack check at the     pass; no LIB path among the 20 worst at
+     slow corner                                      the slow corner, worst +0.534 ns (r18)
+P3   ``make -C tests/conv check``; every bench run    pass, 65,536 of 65,536 samples
+P4   FMA stage 5 equivalence; ``make -C               proven (9,686 points); pass, 200,000
+     tests/fma check``; every bench run               vectors
 ==== ================================================ ==========================================
 
 2 Second review
@@ -141,9 +146,9 @@ T1   INV's six-entry coefficient queue never      minor    Two entries are store
 4 Findings from timing closure
 ==============================
 
-Timing reports on clean rebuilds gave the cases below. P1 changed the RTL
-after run r15, and P2 to P4 after run r17, each with the same values at
-every port.
+Timing reports gave the cases below. P1 changed the RTL after run r15, and
+P2 to P4 for release 1.3, from run r16's routed paths and the placements of
+run r18, each with the same values at every port.
 
 ==== ============================================ ======== ============================================ ================================
 No.  Failing case                                 Severity Fix                                          Covered by

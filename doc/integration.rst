@@ -10,21 +10,20 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r16, 83,971 placed standard cells besides
-filler at 52.8% utilization. Signals route on Metal2 to Metal5, and the power grid uses
+SRAMs in four rows and, in run r18, 83,158 placed standard cells besides
+filler at 52.6% utilization. Signals route on Metal2 to Metal5, and the power grid uses
 Metal1 and Metal5 to TopMetal2 over the whole core. The pixel stream enters
 on the west edge, scores leave on the east edge, and the test access port
 and scan ports sit on the south edge. The ports and their protocols are
 given in the interface document (htd block: interfaces), and the grid is
 derived in the specification (htd block: specification), section 8.
 
-Figures that a later run can change are given for run r16, a clean
-rebuild, unless another run is named with them; the committed abstract and
-timing models are r16's. Run r17, the uninterrupted clean sign-off of
-release 1.2, rebuilt the same final database byte for byte, so every r16
-figure here is also r17's. The block is signed off at release 1.2: r17's
-sign-off run and its release run both gave SIGNOFF PASS (Run r17: one
-uninterrupted clean sign-off, release 1.2).
+Figures that a later run can change are given for run r18b, the clean
+rebuild of release 1.3, unless another run is named with them; the
+committed abstract and timing models are that layout's. The abstract, and
+with it every pin and supply pin position, is the same as in runs r14 to
+r17. The block is signed off at release 1.3 (Run r18: the LIB zero-flag
+path fixed at its cause, release 1.3).
 
 2 Outline
 =========
@@ -130,25 +129,25 @@ The macro power comes from the kit's typical SRAM model and is an estimate.
 =========================================== ============ ==================
 Workload                                    Power (mW)   Run
 =========================================== ============ ==================
-Virus window, total                         174.6        r16 sign-off
-Virus window, of which SRAMs (estimate)     44.0         r16 sign-off
-Sustained scoring, standard cells only      114.0        r16 power check
-Idle, standard cells only                   6.9          r16 power check
+Virus window, total                         176.9        r18b sign-off
+Virus window, of which SRAMs (estimate)     44.0         r18b sign-off
+Sustained scoring, standard cells only      116.5        r18b power check
+Idle, standard cells only                   6.8          r18b power check
 =========================================== ============ ==================
 
-The virus window draws 145.5 mA. With the five pins of a net held at one
-voltage, the current divides among them as below (r16, computed by
+The virus window draws 147.4 mA. With the five pins of a net held at one
+voltage, the current divides among them as below (r18b, computed by
 ``scripts/grid_budget.py`` from the sign-off's IR network). A chip grid that
 holds the pins at unequal voltages moves current between them.
 
 =========== ====== ========== ==========
 Pin x (µm)  Side   VDD (mA)   VSS (mA)
 =========== ====== ========== ==========
-502.82      north  26.3       25.6
-1,508.16    north  25.4       25.1
-2,513.50    north  24.5       24.5
-754.08      south  36.5       36.7
-2,262.24    south  32.8       33.6
+502.82      north  26.4       25.7
+1,508.16    north  25.5       25.2
+2,513.50    north  24.8       24.9
+754.08      south  36.8       37.0
+2,262.24    south  33.8       34.6
 =========== ====== ========== ==========
 
 4.3 IR budget
@@ -158,21 +157,21 @@ The specification allows 2% static drop on each rail at 1.25 times the
 virus's power, which is 1.6% at the virus's own power, 19.2 mV of 1.20 V.
 It gives the whole limit to the block, measured from its pins held at the
 supply. The block's own drop and what it leaves of the limit are given below
-for r16.
+for r18b.
 
 =================================== ============ ============
 Figure                              VDD          VSS
 =================================== ============ ============
-Block drop at the virus's power     6.72 mV      6.09 mV
-                                    (0.56%)      (0.51%)
-Left of 19.2 mV                     12.48 mV     13.11 mV
-Block drop at 1.25 times that power 8.40 mV      7.61 mV
-Left of 2% (24.0 mV)                15.60 mV     16.39 mV
+Block drop at the virus's power     6.90 mV      6.36 mV
+                                    (0.57%)      (0.53%)
+Left of 19.2 mV                     12.30 mV     12.84 mV
+Block drop at 1.25 times that power 8.62 mV      7.94 mV
+Left of 2% (24.0 mV)                15.38 mV     16.06 mV
 =================================== ============ ============
 
 The chip grid's drop up to the pins is outside the block's limit. If the
 chip counts this block's budget from the pads instead, its grid may take at
-most the margin left above, 12.48 mV on VDD and 13.11 mV on VSS at the
+most the margin left above, 12.30 mV on VDD and 12.84 mV on VSS at the
 virus's power, and must deliver the pin currents of 4.2. Only static drop at
 the typical corner was analysed.
 
@@ -202,14 +201,14 @@ The port budgets of section 7 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. The chip's clock tree must
 therefore balance the block's insertion delay against the registers of the
 neighbours. The insertion delay below is the mean clock arrival at the
-block's registers on port paths, as r16's sign-off run measured it. These
-registers lie within 0.321 ns of the mean (r16, slow corner; r14: 0.434 ns).
+block's registers on port paths, as r18b's sign-off run measured it. These
+registers lie within 0.250 ns of the mean (r18b, slow corner; r16: 0.321 ns).
 
 =========== ======================= ======================= ======================
 Clock       Slow, 1.08 V, 125 °C    Typical, 1.20 V, 25 °C  Fast, 1.32 V, −40 °C
 =========== ======================= ======================= ======================
-``clk``     2.74 ns                 1.76 ns                 1.21 ns
-``tck``     0.86 ns                 0.55 ns                 0.36 ns
+``clk``     2.84 ns                 1.82 ns                 1.25 ns
+``tck``     0.85 ns                 0.54 ns                 0.36 ns
 =========== ======================= ======================= ======================
 
 6 Resets
@@ -230,7 +229,7 @@ Step Action                                     Result
                                                 edge
 3    Wait for ``in_ready``                      correlation memories cleared in 512
                                                 cycles, and ``in_ready`` high by edge
-                                                516 after the release (r16 reset check)
+                                                516 after the release (r18b reset check)
 4    Raise ``jtag_trst_n`` with ``jtag_tms``    TAP stays in Test-Logic-Reset
      high
 5    Load signatures and registers, then        as the interface document gives,
@@ -324,14 +323,14 @@ is left to the chip integrator.
 --------
 
 The flow replaces the flip-flops by scan flip-flops and stitches them into
-8 chains after placement. In r16 the chains hold 1,235 to 1,236 flip-flops
+8 chains after placement. In r18b the chains hold 1,235 to 1,236 flip-flops
 each. They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and
 capture with ``test_mode`` high and ``scan_en`` low. In test mode every clock
 gate is open and the reset synchronizer is bypassed. ``scan_out`` is gated
 with ``test_mode`` and reads low in functional operation. The 736
 flip-flops that capture SRAM outputs capture unknown data, since the SRAMs
 are in no chain, and the pattern set must mask them (as the scan check
-of r16 does). ``test_mode`` and ``scan_en`` must be low in func and mbist
+of r18b does). ``test_mode`` and ``scan_en`` must be low in func and mbist
 operation.
 
 8.3 Memory BIST
@@ -362,15 +361,15 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r16's sign-off run
+corner pairs them with −40 °C cells. The worst slack of r18b's sign-off run
 in func mode at each corner is given below.
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.069          +0.047
-Typical     +2.106          +0.023
-Fast        +2.755          +0.013
+Slow        +0.276          +0.061
+Typical     +1.885          +0.034
+Fast        +2.612          +0.018
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -389,16 +388,16 @@ see the following.
 10 Known limitations
 ====================
 
-The block is signed off at release 1.2, with an empty pending list. The
+The block is signed off at release 1.3, with an empty pending list. The
 points below remain for the chip team.
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
-closed since r14. The worst SRAM output in r16 (``u_pivot`` ``A_DOUT[55]``)
-carries 55.48 fF against its 64 fF limit at the slow corner. The setup
-margin at the slow corner is 0.069 ns and the hold margin at the fast corner
-0.013 ns (r16 and r17), both inside the block. The kit's extra DRC rules
-were run on release 1.2's layout: 91 of the 272 rules gave no marker, and
-the other 181 did not finish, so they count as not run. The density
+closed since r14. The worst SRAM output in r18b (``u_inv1`` ``A_DOUT[32]``)
+carries 56.28 fF against its 64 fF limit at the slow corner. The setup
+margin at the slow corner is 0.276 ns and the hold margin at the fast corner
+0.018 ns (r18b), both inside the block. The kit's extra DRC rules were run
+on release 1.2's layout only: 91 of the 272 rules gave no marker, and the
+other 181 did not finish, so they count as not run. The density
 checks were not run.
 Dynamic IR drop and current density were not analysed. The access to the
 VSS pins (4.1) is not an item of the pending list.

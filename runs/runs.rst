@@ -95,5 +95,13 @@ r17   0973ce9    uninter-     +0.069   0         +0.013   0         0    52.8%, 
                  make signoff                                                         layout byte-equal to r16's;
                  and release                                                          release 1.2
                  run
+r18   03035ec    clean        +0.276   0         +0.018   0         0    52.6%, 5.77  LIB zero flag, converter and
+                 make signoff                                            mm² core     FMA rounding without ripple
+                 of the RTL                                                           chains; only rebuilt failed
+                 change                                                               (release 1.2's models)
+r18b  263e91d    clean        +0.276   0         +0.018   0         0    52.6%, 5.77  r18 repeated byte for byte;
+                 make signoff                                            mm² core     SIGNOFF PASS from make
+                 with r18's                                                           signoff and --release;
+                 models                                                               release 1.3
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -8,9 +8,9 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r17_routed.png)
+![Routed layout](runs/img/r18_routed.png)
 
-The routed layout above (run r17, release 1.2) shows the four macro rows:
+The routed layout above (run r18b, release 1.3) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -18,27 +18,34 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.2 (tag `v1.2`). Run r17
-(runs/r17_release_signoff.rst) is one uninterrupted `make signoff
-NUM_CORES=12` of commit 0973ce9 from an empty build folder, with nothing
-done by hand. Its sign-off run gave SIGNOFF PASS (30 passed), and
+The block is **signed off** at release 1.3 (tag `v1.3`). Run r18b
+(runs/r18_lib_paths.rst, section 6) is one uninterrupted `make signoff
+NUM_CORES=12` of commit 263e91d from an empty build folder, with nothing
+done by hand. On main, commit 9f813b5 holds the same RTL, constraints, flow
+and views; it differs from 263e91d only in release 1.2's documents, the IR
+map script and its make recipe. Its sign-off run gave SIGNOFF PASS, and
 `signoff run signoff/htd.toml --release`, run afterwards on the same
 database, gave SIGNOFF PASS as well. The project's own checks passed on the
-same netlist and layout. Commits after 0973ce9 up to the tag change only
-documents, run records, the IR map script and its make recipe, and a
-configuration for the kit's extra DRC rules, none of which a flow stage
-reads.
+same netlist and layout. The commits after 9f813b5 up to the tag change
+only documents and run records.
 
-Run r17 rebuilt run r16's layout byte for byte (the final database and DEF
-are identical), so the single command now reproduces what r16 built in two
-checkouts. The corrected locked goal `die_aspect` reads `die_width_um /
-die_height_um` and computes 1.4999 on this die.
+Release 1.3 fixes at their cause the paths that bound release 1.2: the
+library's zero flag gated all 64 LIB read bits ahead of the sample
+converters (design review finding P2), and with that fixed, three prefix
+computations that synthesis had mapped to ripple chains (the converter's
+negation and leading-one search, finding P3, and the FMA's rounding
+increment, finding P4) and the inversion's elimination test. The slow-corner
+setup margin went from +0.069 ns to +0.276 ns, with the same function at
+every port (bench, an exhaustive converter test, a directed FMA test and
+equivalence proofs of the rewritten logic, in the record's section 2).
+Release 1.2 (tag `v1.2`, run r17) stays signed off at its own figures.
 
-The RTL changed twice since its freeze at d931a49: commit c04947a stores
-two entries of INV's coefficient queue, the only ones that any input can
-fill (design review finding T1), and commit ee6aa3d converts each LIB
-lane's sample with its own converter (finding P1, from run r15's timing
-report). The design is one flat level, so there is no hierarchy to time
+The RTL changed three times since its freeze at d931a49: commit c04947a
+stores two entries of INV's coefficient queue, the only ones that any input
+can fill (design review finding T1), commit ee6aa3d converts each LIB lane's
+sample with its own converter (finding P1, from run r15's timing report),
+and release 1.3 applies the changes above (findings P2 to P4, from runs r16
+and r18). The design is one flat level, so there is no hierarchy to time
 flat.
 
 The table gives each target of the specification against what has been
@@ -46,22 +53,22 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.069 ns, TNS 0; typical +2.106 ns, fast +2.755 ns; shift +6.995 ns slow | r17 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.047 ns slow, +0.023 ns typical, +0.013 ns fast, in every mode | r17 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r17 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r17, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.276 ns, TNS 0; typical +1.885 ns, fast +2.612 ns; shift +4.950 ns slow | r18b sign-off |
+| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.034 ns typical, +0.018 ns fast, in every mode | r18b sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r18b sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r18b, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.8% routed | r17 |
-| Placed cells | about 31,000 (estimate) | 63,460 logic cells synthesized (flat), 83,971 placed with tree, repair and diodes, see the specification, section 5 | r17 sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.72 mV (0.56%), VSS 6.09 mV (0.51%) at the virus run's power (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r17 sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 6.9 mW against 114.0 mW of standard-cell power, 6.0% | r17, `tests/power` |
-| Virus power | above sustained | 132.0 mW against 114.0 mW, 1.158 times | r17, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules), the kit's extra rules run on their own: 91 of 272 clean, 181 not finished; routing check clean; LVS clean | r17 sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.6% routed | r18b |
+| Placed cells | about 31,000 (estimate) | 63,335 logic cells synthesized (flat), 83,158 placed with tree, repair and diodes, see the specification, section 5 | r18b sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.90 mV (0.57%), VSS 6.36 mV (0.53%) at the virus run's power (typical corner), so about 0.72% and 0.66% at 1.25 times; no hot spot | r18b sign-off |
+| Idle standard-cell power | ≤ 15% of sustained | 6.8 mW against 116.5 mW of standard-cell power, 5.8% | r18b, `tests/power` |
+| Virus power | above sustained | 134.4 mW against 116.5 mW, 1.154 times | r18b, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); the kit's extra rules ran on release 1.2's GDS only (91 of 272 clean, 181 not finished); routing check clean; LVS clean | r18b sign-off |
 
 ## Sign-off
 
-The sign-off run of run r17's `make signoff` (`signoff run
+The sign-off run of run r18b's `make signoff` (`signoff run
 signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF PASS
 with these results by check.
 
@@ -70,53 +77,91 @@ with these results by check.
 | lock, design, size, structure, rtl, equiv, crossings | pass | |
 | bench | pass | nine runs and their figures, 13 of 13 items |
 | coverage | pass | 97.6% of lines, 95.9% of branches |
-| mutants | pass | 27 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
+| mutants | pass | 26 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 18 of 18 items |
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
-| power | pass | 174.6 mW in the virus window (typical corner), 100% of 276,221 pins annotated |
-| ir | pass | 0.56% on VDD, 0.51% on VSS (limit 1.6%) |
-| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately, see Release 1.2); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.069 ns and hold +0.013 ns at worst |
-| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[25]` 0.575 ns against 0.595 ns, SRAM output `u_pivot.u_macro/A_DOUT[55]` 55.48 fF against 64 fF, fanout 6 against 8 |
+| power | pass | 176.9 mW in the virus window (typical corner), 100% of 274,019 pins annotated |
+| ir | pass | 0.57% on VDD, 0.53% on VSS (limit 1.6%) |
+| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately on release 1.2's GDS, see Release 1.2); 13 of 13 LVS items |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.276 ns and hold +0.018 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[21]` 0.542 ns against 0.595 ns, SRAM output `u_inv1.u_macro/A_DOUT[32]` 56.28 fF against 64 fF, fanout 4 against 8 |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
 | goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
-| record | written | 22 figures (`die_aspect` added) |
+| record | written | 22 figures |
 
 Worst slack by mode and corner (ns), with the worst path's ends, from the
 sign-off report:
 
 | Mode | Corner | Setup | Worst setup path | Hold |
 |---|---|---|---|---|
-| func, mbist | slow | +0.069 | `u_library.zero_q2` to `u_inv.operand_a[19]` | +0.047 |
-| func, mbist | typ | +2.106 | `out_ready` to `u_egress.skid_data[22]` | +0.023 |
-| func, mbist | fast | +2.755 | `out_ready` to `u_egress.skid_data[22]` | +0.013 |
-| shift | slow | +6.995 | `u_mbist.any_fail` to `u_tap.dr_q[1]` | +0.047 |
-| shift | typ | +7.508 | as shift slow | +0.023 |
-| shift | fast | +7.813 | as shift slow | +0.013 |
+| func, mbist | slow | +0.276 | `u_score.coef_ready` to `u_inv.inv_addr[27]` | +0.061 |
+| func, mbist | typ | +1.885 | `out_ready` to `u_egress.out_data[21]` | +0.034 |
+| func, mbist | fast | +2.612 | `out_ready` to `u_egress.out_data[21]` | +0.018 |
+| shift | slow | +4.950 | `rst_n` to `ANTENNA_40/A` | +0.061 |
+| shift | typ | +6.376 | as shift slow | +0.034 |
+| shift | fast | +7.153 | as shift slow | +0.018 |
 
 TNS is 0 in every mode and corner. The worst hold path at every corner
-ends at an SRAM data input, `u_inv3.u_macro/A_DIN[38]`. Output setup is
-+2.739 ns at `in_ready` (slow), output hold +0.236 ns at `out_data[14]`
-(fast).
+ends at an SRAM data input, `u_inv3.u_macro/A_DIN[25]`. Output setup is
++2.473 ns at `out_valid` (slow), output hold +0.215 ns at `in_ready`
+(fast). The shift mode's worst setup path ends at an antenna diode's pin on
+the reset net, which sign-off times as an endpoint.
 
 The project's own checks ran on the same final netlist and layout.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r17) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r17) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r17) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.158 times sustained, 99.9% of pins annotated (r17) |
-| Utilization and floorplan | floorplan check on the final database | 52.8% (53 ± 3% allowed), floorplan targets met (r17) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r17_ir.png`: worst VDD 6.72 mV at (587, 798) µm, VSS 6.09 mV at (617, 794) µm, no region over the 19.2 mV criterion (r17) |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r17) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r18b) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r18b) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r18b) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of pins annotated (r18b) |
+| Utilization and floorplan | floorplan check on the final database | 52.6% (53 ± 3% allowed), floorplan targets met (r18b) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r18_ir.png`: worst VDD 6.90 mV at (527, 798) µm, VSS 6.36 mV at (508, 801) µm, no region over the 19.2 mV criterion (r18b) |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r18b) |
+
+| LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (also in CI) |
+| FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (also in CI) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
+## Release 1.3
+
+Release 1.3 is the commit tagged `v1.3`, and the block is signed off there.
+Its layout is run r18b's final database, built by one `make signoff
+NUM_CORES=12` of commit 263e91d (9f813b5 on main) from an empty build
+folder. The abstract
+is unchanged since release 1.0; the three timing models under `views/` are
+this layout's, first built by run r18 and committed before r18b.
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff NUM_CORES=12` (its `signoff run --record`) | 263e91d (9f813b5 on main) | SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record |
+| `signoff run signoff/htd.toml --release` (12 threads, beside the end of the extra-rule DRC of release 1.2) | 263e91d (9f813b5 on main) | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
+
+The table compares release 1.3 with release 1.2, both from their sign-off
+runs.
+
+| Figure | Release 1.2 (r17) | Release 1.3 (r18b) |
+|---|---|---|
+| Setup at slow, func and mbist | +0.069 ns, `u_library.zero_q2` to `u_inv.operand_a[19]` | +0.276 ns, `u_score.coef_ready` to `u_inv.inv_addr[27]` |
+| Setup at typical / fast | +2.106 / +2.755 ns | +1.885 / +2.612 ns |
+| Hold at slow / typical / fast | +0.047 / +0.023 / +0.013 ns | +0.061 / +0.034 / +0.018 ns |
+| TNS, every mode and corner | 0 | 0 |
+| Logic cells / placed cells | 63,460 / 83,971 | 63,335 / 83,158 |
+| Utilization | 52.8% | 52.6% |
+| Power in the virus window | 174.6 mW | 176.9 mW |
+| IR drop VDD / VSS | 6.72 / 6.09 mV | 6.90 / 6.36 mV |
+| Idle / virus against sustained | 6.0% / 1.158 | 5.8% / 1.154 |
+| Mutants, all / control | 27 of 30 / 17 of 20 | 26 of 30 / 17 of 20 |
+| `pixel_cycles` / `filter_latency_cycles` | 482 / 273,176 | 482 / 273,176 |
+
+The die is unchanged, 3,016.32 × 2,010.96 µm. The kit's extra DRC rules
+ran on release 1.2's GDS only.
+
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`, and the block is signed off there.
+Release 1.2 is the commit tagged `v1.2`, and the block was signed off there.
 Its layout is run r17's final database, built by one `make signoff
 NUM_CORES=12` of commit 0973ce9 from an empty build folder; the abstract and
 the three timing models under `views/` are that layout's (committed for
@@ -205,11 +250,13 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
 | `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input, and one whose routed TNS is worse than its input's is dropped), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; about two hours in runs r14 and r16) |
+| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; 1 h 46 min in r18) |
+| `signoff run signoff/htd_extra_drc.toml --only drc -D results=FOLDER --out FOLDER` | the kit's extra DRC rules on a final GDS, in a folder of its own (over two hours on this die) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
-| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model test, the flow through global placement and `signoff --early` on the placed database |
+| `make -C tests/conv check`, `make -C tests/fma check` | the LIB converter on every sample and the FMA on directed vectors, against the model; each has a `check-wrong` case |
+| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the flow through global placement and `signoff --early` on the placed database |
 
 Every stage of `make` reruns when the content of its inputs changes. Results
 go to `build/`, which may be a link to a cache folder.
@@ -219,16 +266,18 @@ stacks to the rails, and pads clock buffers, in the regions that
 `flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
 sign-off run's IR results, by the criterion of the specification's
 section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
-drop of r17's virus run (the same as r16's) is 6.72 mV on VDD and 6.09 mV on VSS, 12.5 mV and
-13.1 mV inside the criterion (r14: 6.61 and 6.14 mV; r11: 6.60 and 6.11
-mV; r12: 6.61 and 6.11 mV). The list is empty, so the stage leaves the
-grid as built, and the IR maps before and after it are the same grid,
-`runs/img/r17_ir.png`, which gives each panel's net and worst drop, a colour
-scale in mV and the criterion with the count of regions over it (r16's is
-`runs/img/r16_ir.png`, r14's is `runs/img/r14_ir.png`, r11's
+drop of r18b's virus run is 6.90 mV on VDD and 6.36 mV on VSS, 12.3 mV and
+12.8 mV inside the criterion (r16 and r17: 6.72 and 6.09 mV; r14: 6.61 and
+6.14 mV; r11: 6.60 and 6.11 mV; r12: 6.61 and 6.11 mV). The list is empty,
+so the stage leaves the grid as built, and the IR maps before and after it
+are the same grid, `runs/img/r18_ir.png`, which gives each panel's net and
+worst drop, a colour scale in mV and the criterion with the count of
+regions over it (r17's is `runs/img/r17_ir.png`, r16's
+`runs/img/r16_ir.png`, r14's `runs/img/r14_ir.png`, r11's
 `runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
 padded no clock buffer, and setup and hold on the flow's estimates read
-−0.409 ns and +0.050 ns both before and after it; in r14, r16 and r17 it again
+−0.409 ns and +0.050 ns both before and after it; in r14, r16, r17, r18 and
+r18b it again
 added 0 straps, 0 via stacks and 0 clock buffers.
 
 ## Verification
@@ -241,14 +290,18 @@ predicted bit for bit by the reference model. `cancel` drives an OSP
 projection that cancels to about 2⁻³² of the FMA product, and `testmode`
 holds `test_mode` high with `scan_en` low and checks that ingest's clock
 gate stays open. The runs reach 97.6% of the RTL's lines and 95.9% of its
-branches (r11, 90% needed). The mutant check catches 27 of 30 mutants over
-all modules (85% needed) and 17 of 20 in control logic (70% needed), in CI
-and in the sign-off runs of r11, r14, r16 and r17. The three survivors over all modules change nothing
-that the ports can show: the library's clock-gate linger timer (the
+branches (r11, 90% needed). On the RTL of release 1.3 the mutant check
+catches 26 of 30 mutants over all modules (85% needed) and 17 of 20 in
+control logic (70% needed), in CI and in the sign-off of r18b (27 of 30 in
+r11 to r17, on a sample drawn from the earlier RTL). Three survivors change
+nothing that the ports can show: the library's clock-gate linger timer (the
 specification states no linger, so no bench assertion checks it), the INV3
 all-ones compare (only a memory fault exercises it, and the bench may not
 force one inside the design), and a sample counter's reset, which the
-first packet header overwrites. An earlier survivor, an entry of INV's
+first packet header overwrites. The fourth, the FMA's overflow bound with
+bit 5 inverted (223 for 255), needs an FMA result above 2⁹⁶, which the
+locked testbench never produces; `tests/fma` drives such results and kills
+it, in CI but outside the sign-off's count. An earlier survivor, an entry of INV's
 coefficient queue that no input sequence can fill, was a design review
 finding (T1): the queue now stores the two entries that can be filled.
 
@@ -257,11 +310,20 @@ finding (T1): the queue now stores the two entries that can be filled.
 The pending list (`signoff/pending`) is empty: every check of the sign-off
 passes. The points below are open outside it.
 
-- The slow-corner setup margin is 0.069 ns, on the paths from the library's
-  zero flag through a 3.3 ns chain of the sample conversion to the FMA
-  operand registers. Routed, the path closed only after the repair stage
-  buffered four weak drivers on it (runs/r16_repeatable_closure.rst,
-  section 6). Hold at the fast corner is +0.013 ns at an SRAM data input.
+- The slow-corner setup margin is 0.276 ns. On the placed design the FMA's
+  stage-3 add and subtracts (76 bits, the borrow selecting the result) came
+  within 0.15 ns of the limit (+0.046 ns, ideal clocks), and read +0.437 ns
+  on the final database; that stage was not changed and is the next
+  candidate for a prefix tree kept through synthesis
+  (runs/r18_lib_paths.rst, section 4). Hold at the fast corner is
+  +0.018 ns at an SRAM data input.
+- The weak-driver slew target of the repair stage (0.4 ns) was set in run
+  r16 for the zero-flag paths, which no longer exist. It is kept on run
+  r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with
+  the least slack (record, section 5).
+- The equivalence proofs of the rewritten FMA stage and elimination test
+  were run once on scratch copies of the earlier RTL; they are not part of
+  the repository.
 - Synthesis repeats on this machine (runs/r16_repeatable_closure.rst,
   section 1, and run r17); a synthesis on another machine or Yosys build
   has not been compared.
@@ -293,5 +355,5 @@ passes. The points below are open outside it.
   their six parts (91 rules) ended with no marker; the other two (LU.c,
   LU.c1 and 179 front-end rules) had not ended after 2 h 35 min and gave no
   result, so they count as not run (runs/r17_release_signoff.rst,
-  section 6). Metal density, dynamic IR drop and current density were not
-  run.
+  section 6). They were not run on release 1.3's GDS. Metal density,
+  dynamic IR drop and current density were not run.

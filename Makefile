@@ -216,9 +216,16 @@ $(POST_STAMPS)/tree_timing.done: $(POST_STAMPS)/tree_timing.in
 
 # IR hot-spot repair: straps, via stacks and clock-buffer padding in the
 # regions of flow/hotspots.tcl, then timing repair. It rewrites 4_cts.odb,
-# and with no regions it changes nothing.
+# and with no regions it changes nothing. HTD_HOTSPOTS, a Tcl list of
+# {x0 y0 x1 y1} in um, replaces the file's regions for a trial run; it is
+# part of the stamp when set, so a new list reruns the stage, and an empty
+# one leaves the stamp as it was without it.
+HTD_HOTSPOTS ?=
+export HTD_HOTSPOTS
+
 $(POST_STAMPS)/hotspot.in: $(POST_STAMPS)/cts.done FORCE
-	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in flow/hotspot.tcl flow/hotspots.tcl
+	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in flow/hotspot.tcl flow/hotspots.tcl \
+	  $(if $(HTD_HOTSPOTS),hotspots="$(HTD_HOTSPOTS)")
 
 $(POST_STAMPS)/hotspot.done: $(POST_STAMPS)/hotspot.in
 	$(ORFS_POST) run RUN_SCRIPT=$(CURDIR)/flow/hotspot.tcl RUN_LOG_NAME_STEM=4_2_hotspot

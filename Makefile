@@ -339,7 +339,7 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 signoff: eco
 	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image check-views || status=$$?; \
-	  $(MAKE) ir-map; exit $$status
+	  $(MAKE) -k ir-map current-density current-density-wrong || status=$$?; exit $$status
 
 signoff-run: $(ECO_STAMPS)/eco.done views
 	signoff run -j $(NUM_CORES) signoff/htd.toml --record
@@ -363,6 +363,42 @@ ir-map:
 	mkdir -p $(POST_REPORTS)
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir --scale-mv 7 --png $(POST_REPORTS)/htd_ir.png \
 	  --hotspots $(POST_REPORTS)/hotspots.tcl --run $(SIGNOFF_OUT)
+
+# Supply-grid current density of the last sign-off IR run at 1.25 times its
+# currents, against the technology LEF's DC limits. The planted cases, a
+# south VDD ring narrowed to 1 um and a VDD current file doubled, must fail,
+# the first on the ring and the second on the pins' total current.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEFS    := $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+DENSITY_ARGS  = --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+                $(foreach lef,$(SRAM_LEFS),--macro-lef $(lef))
+DENSITY_DIR  := build/current_density
+
+.PHONY: current-density current-density-wrong
+
+current-density:
+	mkdir -p $(POST_REPORTS)
+	python3 scripts/current_density.py $(SIGNOFF_OUT) --def $(ECO_RESULTS)/6_final.def $(DENSITY_ARGS) \
+	  > $(POST_REPORTS)/current_density.txt; status=$$?; cat $(POST_REPORTS)/current_density.txt; exit $$status
+
+current-density-wrong:
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)/doubled/ir
+	sed 's/^\( *NEW TopMetal2\) 10000 \(+ SHAPE RING ( 6240 11240 )\)/\1 1000 \2/' \
+	  $(ECO_RESULTS)/6_final.def > $(DENSITY_DIR)/narrowed.def
+	! cmp -s $(ECO_RESULTS)/6_final.def $(DENSITY_DIR)/narrowed.def
+	! python3 scripts/current_density.py $(SIGNOFF_OUT) --def $(DENSITY_DIR)/narrowed.def $(DENSITY_ARGS) \
+	  > $(DENSITY_DIR)/narrowed.txt 2>&1
+	grep -q "^FAIL VDD TopMetal2 ring" $(DENSITY_DIR)/narrowed.txt
+	for file in VDD.log VDD.tcl VSS.log VSS.tcl VSS.current.csv; do \
+	  ln -s $(abspath $(SIGNOFF_OUT))/ir/$$file $(DENSITY_DIR)/doubled/ir/$$file || exit 1; done
+	awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = 2 * $$7 } { print }' $(SIGNOFF_OUT)/ir/VDD.current.csv \
+	  > $(DENSITY_DIR)/doubled/ir/VDD.current.csv
+	! python3 scripts/current_density.py $(DENSITY_DIR)/doubled --def $(ECO_RESULTS)/6_final.def $(DENSITY_ARGS) \
+	  > $(DENSITY_DIR)/doubled.txt 2>&1
+	grep -q "VDD: pins carry .* the IR run's power gives" $(DENSITY_DIR)/doubled.txt
+	@echo "the current-density check rejects a narrowed ring and doubled currents"
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -259,6 +259,8 @@ def main():
     parser.add_argument("--hotspots", help="Tcl file of regions over the limit, for the hot-spot stage")
     parser.add_argument("--region", type=float, default=150.0, help="hot-spot region in um")
     parser.add_argument("--run", default="", help="name of the run, for the Tcl file and the picture")
+    parser.add_argument("--box", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                        help="print the worst drop inside this box in um, once for each box")
     args = parser.parse_args()
     db = load_klayout() if args.png else None
 
@@ -271,6 +273,12 @@ def main():
             raise SystemExit(f"ir_map: no supply voltage in {log}")
         args.supply = float(found[0])
     limit = args.supply * args.limit_pct / 100.0
+    try:
+        boxes = [tuple(float(value) for value in box.split(",")) for box in args.box]
+    except ValueError:
+        raise SystemExit(f"ir_map: a box is not X0,Y0,X1,Y1: {args.box}")
+    if any(len(box) != 4 for box in boxes):
+        raise SystemExit(f"ir_map: a box is not X0,Y0,X1,Y1: {args.box}")
     maps = {}
     extent = [0.0, 0.0]
     summary = []
@@ -280,7 +288,11 @@ def main():
             raise SystemExit(f"ir_map: {path} is missing")
         tiles = {}
         worst = (-math.inf, 0.0, 0.0)
+        box_worst = [(-math.inf, 0.0, 0.0)] * len(boxes)
         for x, y, drop in read_drops(path, ground, args.supply):
+            for index, (x0, y0, x1, y1) in enumerate(boxes):
+                if x0 <= x <= x1 and y0 <= y <= y1 and drop > box_worst[index][0]:
+                    box_worst[index] = (drop, x, y)
             key = (int(x // args.tile), int(y // args.tile))
             if drop > tiles.get(key, -math.inf):
                 tiles[key] = drop
@@ -292,6 +304,11 @@ def main():
         summary.append((net, worst))
         print(f"{net}: worst drop {1000 * worst[0]:.2f} mV ({100 * worst[0] / args.supply:.3f}%) "
               f"at ({worst[1]:.1f}, {worst[2]:.1f}) um, limit {1000 * limit:.2f} mV")
+        for box, (drop, x, y) in zip(boxes, box_worst):
+            if drop == -math.inf:
+                raise SystemExit(f"ir_map: no {net} pin inside the box {box}")
+            print(f"{net}: worst drop inside ({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g}) um "
+                  f"{1000 * drop:.2f} mV at ({x:.1f}, {y:.1f}) um")
 
     columns = int(extent[0] // args.tile) + 1
     rows_count = int(extent[1] // args.tile) + 1

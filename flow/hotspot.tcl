@@ -32,28 +32,58 @@ proc dbu {value} {
 
 # The via stack of one net where a TopMetal1 strap crosses a Metal1 rail:
 # its vias and fill, as offsets from the crossing, copied to each new one.
+# It is taken from the first Via1 that lies under a strap of the built grid
+# and on a rail, so it must be read before any strap is added.
 proc rail_stack {net strap_layer rail_layer} {
   set straps {}
   set rails {}
+  set bottoms {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        continue
-      }
-      if {[$box getTechLayer] eq $strap_layer && [$box getWireShapeType] eq "STRIPE"} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getBottomLayer] eq $rail_layer} {
+          lappend bottoms $box
+        }
+      } elseif {[$box getTechLayer] eq $strap_layer && [$box getWireShapeType] eq "STRIPE"} {
         lappend straps $box
       } elseif {[$box getTechLayer] eq $rail_layer && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails $box
       }
     }
   }
-  set strap [lindex $straps 0]
-  set rail  [lindex $rails [expr {[llength $rails] / 2}]]
+
+  set strap ""
+  set rail ""
+  foreach bottom $bottoms {
+    lassign [$bottom getViaXY] via_x via_y
+    foreach candidate $straps {
+      if {$via_x > [$candidate xMin] && $via_x < [$candidate xMax]} {
+        set strap $candidate
+        break
+      }
+    }
+    foreach candidate $rails {
+      if {$via_y > [$candidate yMin] && $via_y < [$candidate yMax]} {
+        set rail $candidate
+        break
+      }
+    }
+    if {$strap ne "" && $rail ne ""} {
+      break
+    }
+    set strap ""
+    set rail ""
+  }
+  if {$strap eq ""} {
+    utl::error FLW 945 "no rail via stack under a [$strap_layer getName] strap of [$net getName]"
+  }
   set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
   set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
   set half [expr {([$strap xMax] - [$strap xMin]) / 2}]
 
   set stack {}
+  set levels {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box xMin] > $x + $half || [$box xMax] < $x - $half} {
@@ -65,18 +95,23 @@ proc rail_stack {net strap_layer rail_layer} {
       if {[$box isVia]} {
         lassign [$box getViaXY] via_x via_y
         lappend stack [list via [$box getBlockVia] [expr {$via_x - $x}] [expr {$via_y - $y}]]
+        lappend levels [[[$box getBlockVia] getBottomLayer] getName]
       } elseif {[$box getWireShapeType] eq "DRCFILL"} {
         lappend stack [list fill [$box getTechLayer] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
           [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
       }
     }
   }
-  return [list $half $stack $rails $straps]
+  if {[llength [lsort -unique $levels]] != 5} {
+    utl::error FLW 946 "rail via stack of [$net getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) has vias from [lsort -unique $levels]"
+  }
+  return [list $half $stack $rails]
 }
 
 # The grid's own via from a strap of one layer to a crossing strap of the
-# layer above, found where two such straps of the net cross.
-proc crossing_via {net lower upper} {
+# layer above, of exactly the two straps' widths. A wider one, such as the
+# ring corners' 10 um via, would reach the other net's strap 2 um away.
+proc crossing_via {net lower upper width height} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
@@ -86,14 +121,12 @@ proc crossing_via {net lower upper} {
       if {$via eq "NULL" || [$via getBottomLayer] ne $lower || [$via getTopLayer] ne $upper} {
         continue
       }
-      set width  [expr {[$box xMax] - [$box xMin]}]
-      set height [expr {[$box yMax] - [$box yMin]}]
-      if {$width >= [dbu 5.0] && $height >= [dbu 1.5]} {
-        return [list $via $height]
+      if {[$box xMax] - [$box xMin] == $width && [$box yMax] - [$box yMin] == $height} {
+        return $via
       }
     }
   }
-  utl::error FLW 944 "no via from [$lower getName] to [$upper getName] on [$net getName]"
+  utl::error FLW 944 "no [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um via from [$lower getName] to [$upper getName] on [$net getName]"
 }
 
 # Horizontal straps of a net on one layer
@@ -118,6 +151,11 @@ proc net_straps {net layer} {
 # of its net that it crosses. The rails then run half as far to a stack.
 set added_straps 0
 set added_stacks 0
+if {[llength $hotspot_regions]} {
+  foreach net_name {VDD VSS} {
+    set templates($net_name) [rail_stack [$block findNet $net_name] $strap_layer $rail_layer]
+  }
+}
 foreach region $hotspot_regions {
   lassign $region x0 y0 x1 y1
   set edges {}
@@ -152,7 +190,7 @@ foreach region $hotspot_regions {
   set offset -1
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    lassign [rail_stack $net $strap_layer $rail_layer] half stack rails straps
+    lassign $templates($net_name) half stack rails
     set pitch [expr {2 * $half + [dbu 2.0]}]
     set x [expr {$gap_middle + $offset * $pitch / 2}]
     set offset 1
@@ -161,21 +199,23 @@ foreach region $hotspot_regions {
     odb::dbSBox_create $swire $strap_layer [expr {$x - $half}] [dbu $y0] [expr {$x + $half}] [dbu $y1] STRIPE
     incr added_straps
 
-    # Up to the TopMetal2 straps and down to the Metal5 straps it crosses
+    # Up to the TopMetal2 straps and down to the Metal5 straps it crosses,
+    # each via wholly on both straps
     foreach layer_name {TopMetal2 Metal5} {
       set layer [$tech findLayer $layer_name]
-      if {$layer_name eq "TopMetal2"} {
-        lassign [crossing_via $net $strap_layer $layer] via via_height
-      } else {
-        lassign [crossing_via $net $layer $strap_layer] via via_height
-      }
       foreach box [net_straps $net $layer] {
+        set height [expr {[$box yMax] - [$box yMin]}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y < [dbu $y0] || $y > [dbu $y1] || $x < [$box xMin] || $x > [$box xMax]} {
+        if {[$box yMin] < [dbu $y0] || [$box yMax] > [dbu $y1]} {
           continue
         }
-        if {$layer_name eq "Metal5" && [$box yMax] - [$box yMin] != $via_height} {
+        if {$x - $half < [$box xMin] || $x + $half > [$box xMax]} {
           continue
+        }
+        if {$layer_name eq "TopMetal2"} {
+          set via [crossing_via $net $strap_layer $layer [expr {2 * $half}] $height]
+        } else {
+          set via [crossing_via $net $layer $strap_layer [expr {2 * $half}] $height]
         }
         odb::dbSBox_create $swire $via $x $y STRIPE
       }
@@ -183,7 +223,10 @@ foreach region $hotspot_regions {
 
     foreach rail $rails {
       set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      if {$y < [dbu $y0] || $y > [dbu $y1] || $x < [$rail xMin] || $x > [$rail xMax]} {
+      if {[$rail yMin] < [dbu $y0] || [$rail yMax] > [dbu $y1]} {
+        continue
+      }
+      if {$x - $half < [$rail xMin] || $x + $half > [$rail xMax]} {
         continue
       }
       foreach item $stack {

@@ -440,8 +440,9 @@ def judge_net(net, run, shapes, placed_vias, limits, database, scale_factor):
     for owner, amps in via_current.items():
         _, via, cut_layer, x, y, cuts, area = placed_vias[owner]
         ratio = 1e3 * amps / (limits[cut_layer] * cuts)
-        kind = "to macro" if any(rect[4] == "macro pin" for rect in shapes.containing(net, "Metal4", [(x, y)])) \
-            else "array"
+        kind = "array"
+        if any(rect[4] == "macro pin" for rect in shapes.containing(net, "Metal4", [(x, y)])):
+            kind = "to macro" if cut_layer == "Via4" else "over macro"
         keep((cut_layer, kind), ratio, f"{1e3 * amps:.3f} mA in {cuts} cuts of {via} at ({x:.2f}, {y:.2f})")
         per_area = 1e3 * amps / (limits[cut_layer] * cuts * area)
         if per_area > area_reading.get(cut_layer, (0.0,))[0]:

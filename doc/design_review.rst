@@ -94,7 +94,7 @@ P1   every bench run; sign-off slack check at the     pass; setup +0.276 ns at t
 P2   every bench run; sign-off slack check at the     pass; no LIB path among the 20 worst at
      slow corner                                      the slow corner, worst +0.534 ns (r18)
 P3   ``make -C tests/conv check``; every bench run    pass, 65,536 of 65,536 samples
-P4   FMA stage 5 equivalence; ``make -C               proven (9,686 points); pass, 200,000
+P4   ``make -C tests/equiv check``; ``make -C         proven (9,686 points); pass, 200,000
      tests/fma check``; every bench run               vectors
 ==== ================================================ ==========================================
 
@@ -171,8 +171,29 @@ P3   The converter's negation and leading-one     serious  Negation by an OR pre
      and 1.5 ns at the slow corner: with P2                stages of 8, 4, 2 and 1 bits                 the model); every bench run
      fixed, the LIB read register started the              (``htd_inv_conv``)
      worst placed paths at -0.60 ns
-P4   The FMA's rounding increment maps to a       serious  AND prefix tree kept through synthesis;      equivalence of stage 5 with
-     ripple chain of about 2.5 ns into the                 both exponents' range decided before the     the earlier RTL (Yosys
-     result register: -0.25 ns on the placed               carry selects one (``htd_fma``, stage 5)     ``equiv_induct``); every bench
-     design once P2 and P3 were fixed                                                                   run
+P4   The FMA's rounding increment maps to a       serious  AND prefix tree kept through synthesis;      ``make -C tests/equiv check``
+     ripple chain of about 2.5 ns into the                 both exponents' range decided before the     (stage 5 against the earlier
+     result register: -0.25 ns on the placed               carry selects one (``htd_fma``, stage 5)     RTL); ``make -C tests/fma
+     design once P2 and P3 were fixed                                                                   check``; every bench run
+==== ============================================ ======== ============================================ ================================
+
+5 Findings from the hot-spot stage test
+=======================================
+
+The hot-spot repair stage had run with no region in every release. A test
+of the stage on the placed database with two regions gave the cases below.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+H1   The rail via stack is copied from the net's  serious  The stack is read once from the built grid,  ``make -C tests/hotspot check``
+     first TopMetal1 strap, which from the                 at a Via1 under a strap and on a rail,       (a new strap and complete
+     second region on is the strap just added              before any strap is added; the stage stops   stacks for each net in each
+     over an SRAM: the second region gets no               if it has fewer than five via levels         region); run r19
+     stack, and the log still counts them
+H2   The via up to TopMetal2 is the ring          serious  Crossing vias have exactly the two straps'   ``make -C tests/hotspot check``
+     corners' 10 µm via, which reaches 2 µm past           widths and lie wholly on both straps and     (1.64 µm TopMetal1 spacing to
+     the new 6 µm strap onto the other net's new           inside the region                            the other net); run r19, LVS
+     strap: a VDD to VSS short on TopMetal1 at                                                          and DRC
+     every TopMetal2 crossing
 ==== ============================================ ======== ============================================ ================================

@@ -175,6 +175,29 @@ most the margin left above, 12.30 mV on VDD and 12.84 mV on VSS at the
 virus's power, and must deliver the pin currents of 4.2. Only static drop at
 the typical corner was analysed.
 
+4.4 Current density
+-------------------
+
+At 1.25 times the virus's power every branch of the block's grid stays
+within the kit's DC current-density limits (specification, section 8.6).
+The ratios that matter to the chip grid are at the pins and the ring, given
+below for release 1.3's layout (r18b).
+
+======================================== ============ ============
+Figure at 1.25 times the virus's power   VDD          VSS
+======================================== ============ ============
+Worst pin current (south, x 754.08 µm)   46.0 mA      46.2 mA
+Pin, 10 µm of TopMetal2 at 16 mA/µm      0.288        0.289
+TopMetal2 ring beside that pin           0.154        0.161
+TopVia2 arrays under the ring            0.050        0.061
+Worst ratio in the block                 0.450        0.283
+======================================== ============ ============
+
+A chip wire that brings a south pin's current must carry 46.2 mA at
+1.25 times the virus, which on TopMetal2 needs 2.9 µm of width and on
+TopMetal1 3.1 µm. The limits are read per µm of width and per cut, and the
+check does not cover the chip's grid outside the pins.
+
 5 Clocks
 ========
 
@@ -398,6 +421,6 @@ margin at the slow corner is 0.276 ns and the hold margin at the fast corner
 0.018 ns (r18b), both inside the block. The kit's extra DRC rules were run
 on release 1.2's layout only: 91 of the 272 rules gave no marker, and the
 other 181 did not finish, so they count as not run. The density
-checks were not run.
-Dynamic IR drop and current density were not analysed. The access to the
+checks were not run, and dynamic IR drop was not analysed. Current density
+is within the kit's limits at 1.25 times the virus's power (4.4). The access to the
 VSS pins (4.1) is not an item of the pending list.

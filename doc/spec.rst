@@ -660,8 +660,8 @@ budget is its own.
 The r09 sign-off gives 6.71 mV (0.56%) on VDD and 6.04 mV (0.50%) on VSS
 against 19.2 mV, margins of 12.49 mV and 13.16 mV. At 1.25 times the virus
 power these become 8.39 mV (0.70%) and 7.55 mV (0.63%) against 2%. Only
-static drop at the typical corner was analysed. Dynamic drop and current
-density were not.
+static drop at the typical corner was analysed, and dynamic drop was not.
+Current density is given in 8.6.
 
 8.5 Hot spots
 -------------
@@ -681,6 +681,60 @@ costs no signal track.
 No tile of r09 met the criterion, so ``flow/hotspots.tcl`` holds no region
 and the stage leaves the grid as built. The worst tile would need 2.86 times
 its r09 drop to qualify.
+
+8.6 Current density
+-------------------
+
+The grid must carry 1.25 times the virus's current within the kit's DC
+current-density limits. The technology LEF gives them as DCCURRENTDENSITY
+AVERAGE, in mA per µm of width for a metal layer and, as this project reads
+the cut values, in mA per cut for a via layer: 1 mA/µm on Metal1, 2 mA/µm on
+Metal2 to Metal5, 15 and 16 mA/µm on TopMetal1 and TopMetal2, 0.4 mA a cut
+on Via1 to Via4, 1.4 on TopVia1 and 10 on TopVia2. The LEF states no current
+unit, so its values are in mA.
+
+``scripts/current_density.py`` (``make current-density``, part of ``make
+signoff``) reads the sign-off IR run's current of every branch of each net,
+multiplies it by 1.25 and divides it by its limit. A metal branch takes the
+narrower side of the widest supply shape that holds it in the final DEF or
+in the cells' and SRAMs' supply pins. A via takes the sum of its branches
+against the limit times its cuts. Each supply pin takes the current that
+leaves its 10 µm source square. The five pins of a net must carry the IR
+run's power over the supply to within 2%, which confirms that the current
+files are in amperes (147.38 mA against 147.50 mA on VDD). The check fails
+on any ratio over 1, on a branch that lies on no shape, on a layer or cut
+with no limit and on any line it cannot read.
+
+The worst ratio of each layer and shape on release 1.3's layout (r18b's
+sign-off run) is given below.
+
+========== ================== ======= ======= ===========================================
+Layer      Shape              VDD     VSS     Worst place
+========== ================== ======= ======= ===========================================
+Metal1     rails              0.282   0.249   VDD rail at (551, 798) µm, top of band B
+Metal1     cell supply pins   0.450   0.283   0.26 µm finger of a cell at (342, 797) µm
+Metal2-5   stack pads, fill   0.015   0.015   rail via stacks
+Metal4     SRAM supply pins   0.172   0.141   CORR3 stripe at (799, 101) µm
+Metal5     straps             0.126   0.163   VSS strap at (2,274, 33) µm by a south pin
+TopMetal1  straps             0.083   0.091   VSS strap at x 2,270 µm from the south ring
+TopMetal1  ring               0.014   0.012   west side
+TopMetal2  straps             0.020   0.026   south straps near the pins
+TopMetal2  ring               0.154   0.161   south side beside the pin at x 754 µm
+TopMetal2  pins               0.288   0.289   south pin at x 754 µm, 46.0 and 46.2 mA
+Via1-4     rail stacks        0.039   0.029   stack under a strap at (500, 798) µm
+Via4       to SRAM stripes    0.037   0.030   24 cuts on CORR3 at (799, 86) µm
+TopVia1    strap crossings    0.112   0.112   6 cuts at (500, 1,965) µm
+TopVia2    strap crossings    0.050   0.061   15 cuts at the south ring, x 2,270 µm
+========== ================== ======= ======= ===========================================
+
+The highest ratio, 0.45, is inside a cell's own supply finger, and the
+grid's highest is the south TopMetal2 pin at 0.29. If the cut values were
+instead read per µm² of cut area, the rail stacks' Via1 to Via4 arrays
+(14 cuts of 0.19 µm, 0.218 mA at 1.25 times the virus) would reach 1.08 of
+that reading, and TopVia1 0.64. The kit's values rise with the cut's size
+as limits per cut do (0.4, 1.4 and 10 mA for cuts of 0.036, 0.18 and
+0.81 µm²), which is why the check reads them per cut. The kit's layout-rule
+document was not read to settle it.
 
 9 Budgets
 =========

@@ -127,7 +127,7 @@ case in `make`) that plants a bad input and passes only when the check fails.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`, and the block is signed off there.
+Release 1.3 is commit 596542c, tagged `v1.3`, and the block was signed off there.
 Its layout is run r18b's final database, built by one `make signoff
 NUM_CORES=12` of commit 263e91d (9f813b5 on main) from an empty build
 folder. The abstract
@@ -161,7 +161,7 @@ ran on release 1.2's GDS only.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`, and the block was signed off there.
+Release 1.2 is commit 4db5cf0, tagged `v1.2`, and the block was signed off there.
 Its layout is run r17's final database, built by one `make signoff
 NUM_CORES=12` of commit 0973ce9 from an empty build folder; the abstract and
 the three timing models under `views/` are that layout's (committed for
@@ -179,7 +179,7 @@ item that stopped releases 1.0 and 1.1 passes at 1.4999.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its layout is run r16's final
+Release 1.1 is commit 3496efa, tagged `v1.1`. Its layout is run r16's final
 database (the flow of commit ec0de5a, whose synthesis repeats), its
 hand-off views are built by `make views` from that database, and the
 abstract and the three timing models are committed under `views/`.
@@ -203,7 +203,7 @@ Sign-off section.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, from run r14's final database
+Release 1.0 is commit 72bcb58, tagged `v1.0`, from run r14's final database
 (commit 413be58's flow and RTL). A clean `make signoff` of that commit
 does not always rebuild that database, since its synthesis was not
 repeatable (run r15). Its sign-off runs on commit 23958f7 gave SIGNOFF OPEN
@@ -256,7 +256,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
 | `make -C tests/conv check`, `make -C tests/fma check` | the LIB converter on every sample and the FMA on directed vectors, against the model; each has a `check-wrong` case |
-| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the flow through global placement and `signoff --early` on the placed database |
+| `make -C tests/equiv check` | equivalence proofs of release 1.3's rewritten FMA rounding and elimination test against the earlier RTL (Yosys, under a minute), with a `check-wrong` case |
+| `make -C tests/hotspot check` | the hot-spot stage on the placed database with two regions: each net must get a new strap, complete via stacks and its spacing to the other net (about 6 minutes with `check-wrong`) |
+| `make current-density`, `make current-density-wrong` | the supply grid's current density at 1.25 times the last sign-off IR run's currents against the technology LEF's limits, and its two planted failures; both run in `make signoff` |
+| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the equivalence proofs, the flow through global placement, the hot-spot stage test and `signoff --early` on the placed database |
 
 Every stage of `make` reruns when the content of its inputs changes. Results
 go to `build/`, which may be a link to a cache folder.
@@ -321,9 +324,6 @@ passes. The points below are open outside it.
   r16 for the zero-flag paths, which no longer exist. It is kept on run
   r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with
   the least slack (record, section 5).
-- The equivalence proofs of the rewritten FMA stage and elimination test
-  were run once on scratch copies of the earlier RTL; they are not part of
-  the repository.
 - Synthesis repeats on this machine (runs/r16_repeatable_closure.rst,
   section 1, and run r17); a synthesis on another machine or Yosys build
   has not been compared.

@@ -21,12 +21,11 @@ if {![info exists ::env(HTD_IMAGE_AREA)]} {
     -display_option {Nets/Ground false} \
     -display_option {{Misc/Detailed view} true} \
     $image
-  return
+} else {
+  # A window in um, x0 y0 x1 y1, with the supply grid and without signal nets
+  save_image -width 1000 -area $::env(HTD_IMAGE_AREA) \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Misc/Detailed view} true} \
+    $image
 }
-
-# A window in um, x0 y0 x1 y1, with the supply grid and without signal nets
-save_image -width 1000 -area $::env(HTD_IMAGE_AREA) \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  -display_option {{Misc/Detailed view} true} \
-  $image

@@ -125,6 +125,29 @@ The project's own checks ran on the same final netlist and layout.
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
+## Release 1.4
+
+Release 1.4 is the commit tagged `v1.4`. Its layout is release 1.3's: run
+r20 (runs/r20_power_integrity.rst) rebuilt it byte for byte from the
+changed hot-spot stage on, in the build folder of r18b. What release 1.4
+adds is the power-integrity hand-off around that layout:
+
+- the supply grid's current density at 1.25 times the virus's power,
+  judged by an own check of `make signoff` (specification, section 8.6;
+  integration notes, section 4.4);
+- the hot-spot stage shown to work on two planted regions (run r19), after
+  a test of the stage found and fixed two defects (design review, findings
+  H1 and H2);
+- the kit's extra DRC rules run on the release GDS with nothing else
+  beside them until its last part: all 272 rules, 0 markers (run r20);
+- the equivalence proofs of release 1.3's RTL change as `make -C
+  tests/equiv check`, in CI.
+
+**Release 1.4 is not signed off and not tagged.** Its `make signoff`
+(commit eccc29d) passed 23 sign-off checks and was then killed before drc,
+lvs, ir and record ended, and the release run was not made (run r20,
+section 4). Release 1.3 stays the signed-off release.
+
 ## Release 1.3
 
 Release 1.3 is commit 596542c, tagged `v1.3`, and the block was signed off there.
@@ -266,22 +289,18 @@ go to `build/`, which may be a link to a cache folder.
 
 The hot-spot stage (`flow/hotspot.tcl`) adds TopMetal1 straps with via
 stacks to the rails, and pads clock buffers, in the regions that
-`flow/hotspots.tcl` lists. `make ir-map` writes those regions from a
-sign-off run's IR results, by the criterion of the specification's
-section 8.5 (a 10 µm tile over 19.2 mV). No region has met it: the worst
-drop of r18b's virus run is 6.90 mV on VDD and 6.36 mV on VSS, 12.3 mV and
-12.8 mV inside the criterion (r16 and r17: 6.72 and 6.09 mV; r14: 6.61 and
-6.14 mV; r11: 6.60 and 6.11 mV; r12: 6.61 and 6.11 mV). The list is empty,
-so the stage leaves the grid as built, and the IR maps before and after it
-are the same grid, `runs/img/r18_ir.png`, which gives each panel's net and
-worst drop, a colour scale in mV and the criterion with the count of
-regions over it (r17's is `runs/img/r17_ir.png`, r16's
-`runs/img/r16_ir.png`, r14's `runs/img/r14_ir.png`, r11's
-`runs/img/r11_ir.png`, r12's `runs/img/r12_ir.png`). In r11 the stage
-padded no clock buffer, and setup and hold on the flow's estimates read
-−0.409 ns and +0.050 ns both before and after it; in r14, r16, r17, r18 and
-r18b it again
-added 0 straps, 0 via stacks and 0 clock buffers.
+`flow/hotspots.tcl` lists, or that `HTD_HOTSPOTS` gives for a trial. `make
+ir-map` writes those regions from a sign-off run's IR results, by the
+criterion of the specification's section 8.5 (a 10 µm tile over 19.2 mV).
+No region has met it: the worst drop of r18b's virus run is 6.90 mV on VDD
+and 6.36 mV on VSS, 12.3 mV and 12.8 mV inside the criterion. The release
+list is empty, so the stage leaves the grid as built, and the IR maps
+before and after it are the same grid, `runs/img/r18_ir.png`. Run r19 gave
+the stage two planted regions: it added 4 straps and 58 complete via
+stacks and padded 25 clock buffers, and sign-off's routing, antenna, drc, lvs, ir, slack and electrical
+checks passed on the result (runs/r19_hotspot_regions.rst).
+`tests/hotspot`, in CI, fails if the stage adds no strap or no complete
+stack in a region, or brings the two nets' straps closer than 1.64 µm.
 
 ## Verification
 

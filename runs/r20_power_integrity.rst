@@ -77,7 +77,7 @@ latch-up LU.d1                          1      0        19:12 to 19:30, 17 min
 metal, via and top-metal rules          88     0        19:14 to 19:25, 10 min
 (M1.c onward)
 front-end rules (NW.a onward)           179    0        18:54 to 22:09, 195 min
-latch-up LU.c, LU.c1                    2      0       18:54 to 01:10, 376 min
+latch-up LU.c, LU.c1                    2      0        18:54 to 01:10, 376 min
 ======================================= ====== ======== ===========================
 
 All 272 extra rules ended with no marker, and the run ended with ``PASS drc

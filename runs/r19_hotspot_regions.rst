@@ -2,9 +2,9 @@
 .. r19_hotspot_regions.rst  hot-spot stage on two planted regions
 .. ===========================================================================
 
-=================================================
+==================================================
 Run r19: the hot-spot stage on two planted regions
-=================================================
+==================================================
 
 The hot-spot repair stage (``flow/hotspot.tcl``) had logged 0 straps, 0 via
 stacks and 0 clock buffers in every run from r08 to r18b, since no sign-off

@@ -2,9 +2,9 @@
 .. r20_power_integrity.rst  release 1.4 sign-off and power integrity
 .. ===========================================================================
 
-==================================================================
+===================================================================
 Run r20: release 1.4, current density and the kit's extra DRC rules
-==================================================================
+===================================================================
 
 Release 1.4 keeps release 1.3's layout and adds the power-integrity checks
 that the sign-off command leaves to the project. This run rebuilt the

@@ -56,46 +56,50 @@ m5   A core reset leaves what the neighbours see  minor    Packets in flight are
      undefined                                             results are kept until the next run
 ==== ============================================ ======== ============================================ ================================
 
-The table below gives the result of each covering check on run r18b, the
-uninterrupted clean sign-off of release 1.3, whose sign-off run passed
-every check. Bench runs are
+The table below gives the result of each covering check on run r20, the
+uninterrupted clean sign-off of release 1.4 (the layout of release 1.3),
+whose sign-off run passed every check. Bench runs are
 judged by sign-off's bench check on the RTL and by its gatesim check on the
 synthesized and final netlists.
 
 ==== ================================================ ==========================================
 No.  Check                                            Result
 ==== ================================================ ==========================================
-R1   bench ``+test=library``                          pass (r18b sign-off)
+R1   bench ``+test=library``                          pass (r20 sign-off)
 R2   bench ``+test=virus``, ``+test=sustained``;      pass; idle 5.8% and virus 1.154 times
-     ``make -C tests/power check``                    sustained (r18b final netlist)
-R3   bench ``+test=library``                          pass (r18b)
-R4   bench ``+test=library``                          pass (r18b)
-R5   bench ``+test=library``                          pass (r18b)
-R6   bench ``+test=resets``; gatesim from random and  pass (r18b sign-off, 18 of 18 gatesim
+     ``make -C tests/power check``                    sustained (r20 final netlist)
+R3   bench ``+test=library``                          pass (r20)
+R4   bench ``+test=library``                          pass (r20)
+R5   bench ``+test=library``                          pass (r20)
+R6   bench ``+test=resets``; gatesim from random and  pass (r20 sign-off, 18 of 18 gatesim
      all-ones starts                                  items)
-R7   bench ``+test=tap``                              pass (r18b)
-R8   floorplan check                                  pass, 52.6% utilization (r18b)
-R9   global routing                                   no overflow in r18 (6.64 m of wire)
-m1   hold at every corner (sign-off slack check)      +0.018 ns or more in every mode (r18b)
-m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r18b)
-m3   bench ``+test=tap``                              pass (r18b)
-m4   bench ``+test=library``                          pass (r18b)
-m5   bench ``+test=resets``                           pass (r18b)
-S1   bench ``+test=library``                          pass (r18b)
-S2   bench ``+test=library``                          pass (r18b)
-S3   bench ``+test=tap``                              pass (r18b)
-S4   bench ``+test=virus``, ``+test=sustained``       pass (r18b)
-S5   bench ``+test=packets``                          pass (r18b)
-S6   bench ``+test=packets``                          pass (r18b)
-T1   RTL assertion on every bench run                 pass (r18b)
+R7   bench ``+test=tap``                              pass (r20)
+R8   floorplan check                                  pass, 52.6% utilization (r20)
+R9   global routing                                   no overflow in r20 (6.64 m of wire)
+m1   hold at every corner (sign-off slack check)      +0.018 ns or more in every mode (r20)
+m2   bench ``+test=sustained``                        pass, ``pixel_cycles`` 482 (r20)
+m3   bench ``+test=tap``                              pass (r20)
+m4   bench ``+test=library``                          pass (r20)
+m5   bench ``+test=resets``                           pass (r20)
+S1   bench ``+test=library``                          pass (r20)
+S2   bench ``+test=library``                          pass (r20)
+S3   bench ``+test=tap``                              pass (r20)
+S4   bench ``+test=virus``, ``+test=sustained``       pass (r20)
+S5   bench ``+test=packets``                          pass (r20)
+S6   bench ``+test=packets``                          pass (r20)
+T1   RTL assertion on every bench run                 pass (r20)
 P1   every bench run; sign-off slack check at the     pass; setup +0.276 ns at the slow corner,
      slow corner                                      worst path ``u_score.coef_ready`` to
-                                                      ``u_inv.inv_addr[27]`` (r18b sign-off)
+                                                      ``u_inv.inv_addr[27]`` (r20 sign-off)
 P2   every bench run; sign-off slack check at the     pass; no LIB path among the 20 worst at
      slow corner                                      the slow corner, worst +0.534 ns (r18)
 P3   ``make -C tests/conv check``; every bench run    pass, 65,536 of 65,536 samples
 P4   ``make -C tests/equiv check``; ``make -C         proven (9,686 points); pass, 200,000
      tests/fma check``; every bench run               vectors
+H1   ``make -C tests/hotspot check``; run r19         pass (in CI); r19: 58 complete stacks in
+                                                      the two regions, 10 to 19 for each net
+H2   ``make -C tests/hotspot check``; run r19's       pass (in CI); r19: sign-off's drc, lvs
+     sign-off checks                                  and routing checks pass
 ==== ================================================ ==========================================
 
 2 Second review

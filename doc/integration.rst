@@ -22,8 +22,10 @@ Figures that a later run can change are given for run r18b, the clean
 rebuild of release 1.3, unless another run is named with them; the
 committed abstract and timing models are that layout's. The abstract, and
 with it every pin and supply pin position, is the same as in runs r14 to
-r17. The block is signed off at release 1.3 (Run r18: the LIB zero-flag
-path fixed at its cause, release 1.3).
+r17. The block is signed off at release 1.4 (Run r20: release 1.4, current
+density and the kit's extra DRC rules), whose clean rebuild of the same
+layout gave every figure of r18b that its sign-off records, the same views
+and the same layout picture.
 
 2 Outline
 =========
@@ -181,7 +183,8 @@ the typical corner was analysed.
 At 1.25 times the virus's power every branch of the block's grid stays
 within the kit's DC current-density limits (specification, section 8.6).
 The ratios that matter to the chip grid are at the pins and the ring, given
-below for release 1.3's layout (r18b).
+below for release 1.4's layout (run r20; r18b's sign-off output, of the
+same layout, gives the same ratios).
 
 ======================================== ============ ============
 Figure at 1.25 times the virus's power   VDD          VSS
@@ -411,16 +414,17 @@ see the following.
 10 Known limitations
 ====================
 
-The block is signed off at release 1.3, with an empty pending list. The
-points below remain for the chip team.
+The block is signed off at release 1.4 (run r20), with an empty pending
+list. The points below remain for the chip team.
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
 closed since r14. The worst SRAM output in r18b (``u_inv1`` ``A_DOUT[32]``)
 carries 56.28 fF against its 64 fF limit at the slow corner. The setup
 margin at the slow corner is 0.276 ns and the hold margin at the fast corner
-0.018 ns (r18b), both inside the block. The kit's extra DRC rules were run
-on release 1.2's layout only: 91 of the 272 rules gave no marker, and the
-other 181 did not finish, so they count as not run. The density
-checks were not run, and dynamic IR drop was not analysed. Current density
+0.018 ns (r18b and r20), both inside the block. The kit's 272 extra DRC
+rules ran to their end on r18b's GDS, of the same layout as release 1.4,
+with no marker (run r20, section 3); r20's own GDS was not run through
+them. The density checks were not run, and dynamic IR drop was not
+analysed. Current density
 is within the kit's limits at 1.25 times the virus's power (4.4). The access to the
 VSS pins (4.1) is not an item of the pending list.

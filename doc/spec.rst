@@ -705,8 +705,9 @@ files are in amperes (147.38 mA against 147.50 mA on VDD). The check fails
 on any ratio over 1, on a branch that lies on no shape, on a layer or cut
 with no limit and on any line it cannot read.
 
-The worst ratio of each layer and shape on release 1.3's layout (r18b's
-sign-off run) is given below.
+The worst ratio of each layer and shape on release 1.4's layout (run r20's
+sign-off run; r18b's, of the same layout, gives the same ratios) is given
+below.
 
 ========== ================== ======= ======= ===========================================
 Layer      Shape              VDD     VSS     Worst place
@@ -733,8 +734,10 @@ instead read per µm² of cut area, the rail stacks' Via1 to Via4 arrays
 (14 cuts of 0.19 µm, 0.218 mA at 1.25 times the virus) would reach 1.08 of
 that reading, and TopVia1 0.64. The kit's values rise with the cut's size
 as limits per cut do (0.4, 1.4 and 10 mA for cuts of 0.036, 0.18 and
-0.81 µm²), which is why the check reads them per cut. The kit's layout-rule
-document was not read to settle it.
+0.81 µm²), which is why the check reads them per cut. The sign-off
+command's help on closing (topic ``closing``, section "Power (every kit)")
+gives the same reading: the technology LEF's DCCURRENTDENSITY values are in
+mA per µm or per cut. The kit's layout-rule document was not read.
 
 9 Budgets
 =========

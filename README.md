@@ -10,7 +10,8 @@ is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 
 ![Routed layout](runs/img/r18_routed.png)
 
-The routed layout above (run r18b, release 1.3) shows the four macro rows:
+The routed layout above (run r18b, release 1.3; run r20's rebuild for
+release 1.4 gives the same picture byte for byte) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -18,19 +19,28 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.3 (tag `v1.3`). Run r18b
-(runs/r18_lib_paths.rst, section 6) is one uninterrupted `make signoff
-NUM_CORES=12` of commit 263e91d from an empty build folder, with nothing
-done by hand. On main, commit 9f813b5 holds the same RTL, constraints, flow
-and views; it differs from 263e91d only in release 1.2's documents, the IR
-map script and its make recipe. Its sign-off run gave SIGNOFF PASS, and
-`signoff run signoff/htd.toml --release`, run afterwards on the same
-database, gave SIGNOFF PASS as well. The project's own checks passed on the
-same netlist and layout. The commits after 9f813b5 up to the tag change
-only documents and run records.
+The block is **signed off** at release 1.4 (tag `v1.4`; code, flow and
+views of commit a22f3ed).
+Run r20 (runs/r20_power_integrity.rst, section 4) is one uninterrupted
+`make signoff NUM_CORES=12` of commit a22f3ed from an empty build folder,
+with nothing done by hand. Its sign-off run gave SIGNOFF PASS, and `signoff
+run signoff/htd.toml --release`, run afterwards on the same database, gave
+SIGNOFF PASS as well. The project's own checks, the new current-density
+check among them, passed on the same netlist and layout. The layout is
+release 1.3's: every figure that sign-off records, the four committed views
+and the layout picture equal run r18b's. The commits after a22f3ed up to
+the tag change only documents and run records.
 
-Release 1.3 fixes at their cause the paths that bound release 1.2: the
-library's zero flag gated all 64 LIB read bits ahead of the sample
+Release 1.4 adds the power-integrity hand-off around that layout: the
+supply grid's current density at 1.25 times the virus's power (worst ratio
+0.45 of the kit's limit), the hot-spot stage shown to work on two planted
+regions (run r19) after its test found and fixed two defects, the kit's 272
+extra DRC rules run to their end with no marker (on r18b's GDS of the same
+layout), and the equivalence proofs
+of release 1.3's RTL change as a make target in CI.
+
+Release 1.3 (commit 596542c) fixed at their cause the paths that bound
+release 1.2: the library's zero flag gated all 64 LIB read bits ahead of the sample
 converters (design review finding P2), and with that fixed, three prefix
 computations that synthesis had mapped to ripple chains (the converter's
 negation and leading-one search, finding P3, and the FMA's rounding
@@ -38,7 +48,8 @@ increment, finding P4) and the inversion's elimination test. The slow-corner
 setup margin went from +0.069 ns to +0.276 ns, with the same function at
 every port (bench, an exhaustive converter test, a directed FMA test and
 equivalence proofs of the rewritten logic, in the record's section 2).
-Release 1.2 (tag `v1.2`, run r17) stays signed off at its own figures.
+Releases 1.2 (tag `v1.2`, run r17) and 1.3 (tag `v1.3`, run r18b) stay
+signed off at their own figures.
 
 The RTL changed three times since its freeze at d931a49: commit c04947a
 stores two entries of INV's coefficient queue, the only ones that any input
@@ -53,24 +64,26 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.276 ns, TNS 0; typical +1.885 ns, fast +2.612 ns; shift +4.950 ns slow | r18b sign-off |
-| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.034 ns typical, +0.018 ns fast, in every mode | r18b sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r18b sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r18b, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.276 ns, TNS 0; typical +1.885 ns, fast +2.612 ns; shift +4.950 ns slow | r20 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.034 ns typical, +0.018 ns fast, in every mode | r20 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r20 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r20, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.6% routed | r18b |
-| Placed cells | about 31,000 (estimate) | 63,335 logic cells synthesized (flat), 83,158 placed with tree, repair and diodes, see the specification, section 5 | r18b sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.90 mV (0.57%), VSS 6.36 mV (0.53%) at the virus run's power (typical corner), so about 0.72% and 0.66% at 1.25 times; no hot spot | r18b sign-off |
-| Idle standard-cell power | ≤ 15% of sustained | 6.8 mW against 116.5 mW of standard-cell power, 5.8% | r18b, `tests/power` |
-| Virus power | above sustained | 134.4 mW against 116.5 mW, 1.154 times | r18b, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); the kit's extra rules ran on release 1.2's GDS only (91 of 272 clean, 181 not finished); routing check clean; LVS clean | r18b sign-off |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.6% routed | r20 |
+| Placed cells | about 31,000 (estimate) | 63,335 logic cells synthesized (flat), 83,158 placed with tree, repair and diodes, see the specification, section 5 | r20 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.90 mV (0.57%), VSS 6.36 mV (0.53%) at the virus run's power (typical corner), so about 0.72% and 0.66% at 1.25 times; no hot spot | r20 sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.450 of the limit, in a cell's 0.26 µm Metal1 supply finger; grid: Metal1 rails 0.282, TopMetal2 south pin 0.289 (46.2 mA), TopVia1 0.112, Via1 to Via4 0.039; specification, section 8.6 | r20, `make current-density` |
+| Idle standard-cell power | ≤ 15% of sustained | 6.8 mW against 116.5 mW of standard-cell power, 5.8% | r20, `tests/power` |
+| Virus power | above sustained | 134.4 mW against 116.5 mW, 1.154 times | r20, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); the kit's 272 extra rules all ran to their end with 0 markers on r18b's GDS of the same layout; routing check clean; LVS clean | r20 sign-off; extra rules r20, section 3 |
 
 ## Sign-off
 
-The sign-off run of run r18b's `make signoff` (`signoff run
-signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF PASS
-with these results by check.
+The sign-off run of run r20's `make signoff` (`signoff run
+signoff/htd.toml --record`, figures in `runs/signoff.csv`, which it left
+unchanged since every figure equals r18b's) gave SIGNOFF PASS with these
+results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -82,7 +95,7 @@ with these results by check.
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
 | power | pass | 176.9 mW in the virus window (typical corner), 100% of 274,019 pins annotated |
 | ir | pass | 0.57% on VDD, 0.53% on VSS (limit 1.6%) |
-| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately on release 1.2's GDS, see Release 1.2); 13 of 13 LVS items |
+| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately, run r20, section 3); 13 of 13 LVS items |
 | slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.276 ns and hold +0.018 ns at worst |
 | electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[21]` 0.542 ns against 0.595 ns, SRAM output `u_inv1.u_macro/A_DOUT[32]` 56.28 fF against 64 fF, fanout 4 against 8 |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
@@ -107,46 +120,56 @@ ends at an SRAM data input, `u_inv3.u_macro/A_DIN[25]`. Output setup is
 (fast). The shift mode's worst setup path ends at an antenna diode's pin on
 the reset net, which sign-off times as an endpoint.
 
-The project's own checks ran on the same final netlist and layout.
+The project's own checks ran on the same final netlist and layout, in
+run r20's `make signoff`, except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r18b) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r18b) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r18b) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of pins annotated (r18b) |
-| Utilization and floorplan | floorplan check on the final database | 52.6% (53 ± 3% allowed), floorplan targets met (r18b) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r18_ir.png`: worst VDD 6.90 mV at (527, 798) µm, VSS 6.36 mV at (508, 801) µm, no region over the 19.2 mV criterion (r18b) |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r18b) |
-
-| LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (also in CI) |
-| FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (also in CI) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r20) |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r20) |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r20) |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of pins annotated (r20) |
+| Utilization and floorplan | floorplan check on the final database | 52.6% (53 ± 3% allowed), floorplan targets met (r20) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r18_ir.png` (r20's is the same map): worst VDD 6.90 mV at (527, 798) µm, VSS 6.36 mV at (508, 801) µm, no region over the 19.2 mV criterion (r20) |
+| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.450 of the limit (a cell's Metal1 supply finger), 0.289 at the TopMetal2 pins, pins carry 147.38 mA against 147.50 mA from the power (r20) |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r20) |
+| LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (in CI) |
+| FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (in CI) |
+| Equivalence of release 1.3's RTL change | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points) and the elimination test (14,922 points) equal the earlier RTL (in CI) |
+| Hot-spot stage on two regions | `make -C tests/hotspot check` | pass: a strap and complete via stacks for each net in each region, 1.64 µm or more to the other net (in CI) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged `v1.4`. Its layout is release 1.3's: run
-r20 (runs/r20_power_integrity.rst) rebuilt it byte for byte from the
-changed hot-spot stage on, in the build folder of r18b. What release 1.4
-adds is the power-integrity hand-off around that layout:
+Release 1.4 is the commit tagged `v1.4`, whose code, flow, constraints and
+views are commit a22f3ed's; the commits between them change only documents
+and run records. The block is signed off there. Its layout is release 1.3's, rebuilt by run r20's `make signoff
+NUM_CORES=12` of commit a22f3ed from an empty build folder; the hand-off
+views are unchanged. What release 1.4 adds is the power-integrity hand-off
+around that layout:
 
 - the supply grid's current density at 1.25 times the virus's power,
   judged by an own check of `make signoff` (specification, section 8.6;
-  integration notes, section 4.4);
+  integration notes, section 4.4): worst ratio 0.450 of the limit, inside
+  a cell's supply finger, and 0.289 at the TopMetal2 pins;
 - the hot-spot stage shown to work on two planted regions (run r19), after
   a test of the stage found and fixed two defects (design review, findings
   H1 and H2);
-- the kit's extra DRC rules run on the release GDS with nothing else
-  beside them until its last part: all 272 rules, 0 markers (run r20);
+- the kit's extra DRC rules run to their end on r18b's GDS, of the same
+  layout, with no other sign-off run beside them until their last part:
+  all 272 rules, 0 markers (run r20, section 3);
 - the equivalence proofs of release 1.3's RTL change as `make -C
   tests/equiv check`, in CI.
 
-**Release 1.4 is not signed off and not tagged.** Its `make signoff`
-(commit eccc29d) passed 23 sign-off checks and was then killed before drc,
-lvs, ir and record ended, and the release run was not made (run r20,
-section 4). Release 1.3 stays the signed-off release.
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff NUM_CORES=12` (its `signoff run --record`), 02:53 to 04:42 UTC | a22f3ed | SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record; own checks and current density pass |
+| `signoff run signoff/htd.toml --release -j 12 --out build/release/htd`, 04:44 to 05:10 UTC, beside run r19's sign-off checks | a22f3ed | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
+
+An earlier `make signoff` of commit eccc29d (the same stages and checks)
+was killed before its end and gave no verdict (run r20, section 4).
 
 ## Release 1.3
 
@@ -273,8 +296,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
 | `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input, and one whose routed TNS is worse than its input's is dropped), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
-| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; 1 h 46 min in r18) |
-| `signoff run signoff/htd_extra_drc.toml --only drc -D results=FOLDER --out FOLDER` | the kit's extra DRC rules on a final GDS, in a folder of its own (over two hours on this die) |
+| `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; 1 h 46 min in r18; 1 h 49 min in r20, beside a 4-thread flow run) |
+| `signoff run signoff/htd_extra_drc.toml --only drc -D results=FOLDER --out FOLDER` | the kit's extra DRC rules on a final GDS, in a folder of its own (6 h 24 min on this die in run r20, most of it in LU.c and LU.c1) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
@@ -370,9 +393,18 @@ passes. The points below are open outside it.
   reads 6 against 8 at worst.
 - The clock-gate linger timer has no bench assertion, since the
   specification states no linger; its mutant survives.
-- The kit's extra DRC rules were run once, on release 1.2's GDS. Four of
-  their six parts (91 rules) ended with no marker; the other two (LU.c,
-  LU.c1 and 179 front-end rules) had not ended after 2 h 35 min and gave no
-  result, so they count as not run (runs/r17_release_signoff.rst,
-  section 6). They were not run on release 1.3's GDS. Metal density,
-  dynamic IR drop and current density were not run.
+- The kit's 272 extra DRC rules ran to their end once, on r18b's GDS,
+  with no marker (run r20, section 3; 6 h 24 min, LU.c and LU.c1 the
+  longest part). r20's GDS, rebuilt from an empty folder with the same
+  sign-off figures, views and layout picture, was not run through them,
+  and r18b's GDS was not kept for a byte comparison. Metal density and
+  dynamic IR drop were not run.
+- The current-density check reads the technology LEF's cut values per cut,
+  as the sign-off command's help on closing (section "Power (every kit)")
+  also reads them. Read per µm² of cut area instead, the rail stacks' Via1
+  to Via4 arrays would reach 1.080 of the limit on VDD (0.802 on VSS); the
+  kit's layout-rule document was not read to settle it (specification,
+  section 8.6).
+- The hot-spot stage has acted only on planted regions (run r19); no
+  sign-off IR run has had a region over the criterion, so the release's
+  region list is empty and the stage leaves the release grid as built.

@@ -103,5 +103,15 @@ r18b  263e91d    clean        +0.276   0         +0.018   0         0    52.6%, 
                  make signoff                                            mm² core     SIGNOFF PASS from make
                  with r18's                                                           signoff and --release;
                  models                                                               release 1.3
+r19   e240462,   hot-spot     +0.312   0         +0.036   0         0    r20's core   4 straps and 58 complete
+      repeated   stage on two                                                         stacks in the planted regions;
+      at a22f3ed planted                                                              drop 0.01 to 0.09 mV lower,
+                 regions,                                                             no timing lost; sign-off's
+                 sign-off                                                             layout checks pass
+                 checks
+r20   a22f3ed    clean        +0.276   0         +0.018   0         0    52.6%, 5.77  r18b's layout and figures
+                 make signoff                                            mm² core     from an empty folder; SIGNOFF
+                 and release                                                          PASS from make signoff and
+                 run                                                                  --release; release 1.4
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -320,8 +320,13 @@ and 6.36 mV on VSS, 12.3 mV and 12.8 mV inside the criterion. The release
 list is empty, so the stage leaves the grid as built, and the IR maps
 before and after it are the same grid, `runs/img/r18_ir.png`. Run r19 gave
 the stage two planted regions: it added 4 straps and 58 complete via
-stacks and padded 25 clock buffers, and sign-off's routing, antenna, drc, lvs, ir, slack and electrical
-checks passed on the result (runs/r19_hotspot_regions.rst).
+stacks and padded 25 clock buffers, and sign-off's routing, antenna, drc,
+lvs, ir, slack and electrical checks passed on the result
+(runs/r19_hotspot_regions.rst). The worst drop in the first region fell
+from 6.90 to 6.81 mV on VDD and from 6.36 to 6.29 mV on VSS, and in the
+second by 0.06 and 0.01 mV; slow-corner setup went from +0.276 to
++0.312 ns and fast-corner hold from +0.018 to +0.036 ns, so the stage lost
+no timing, but one strap of each net gains only about 1% of the drop.
 `tests/hotspot`, in CI, fails if the stage adds no strap or no complete
 stack in a region, or brings the two nets' straps closer than 1.64 µm.
 

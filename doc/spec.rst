@@ -682,6 +682,13 @@ No tile of r09 met the criterion, so ``flow/hotspots.tcl`` holds no region
 and the stage leaves the grid as built. The worst tile would need 2.86 times
 its r09 drop to qualify.
 
+Run r19 gave the stage two planted 150 µm regions on the release layout.
+It added one strap of each net and 10 to 19 complete stacks for each net
+in each region, and padded 25 clock buffers; the worst drop inside the
+regions fell by 0.01 to 0.09 mV (about 1%), sign-off's layout checks
+passed, and func setup and hold slack rose at every corner (shift setup
+moved by 5 ps or less).
+
 8.6 Current density
 -------------------
 

@@ -15,6 +15,7 @@
     "rtl/htd_mbist.sv",
     "rtl/htd_regs.sv",
     "rtl/htd_reset_sync.sv",
+    "rtl/htd_revision.sv",
     "rtl/htd_score.sv",
     "rtl/htd_score_lane.sv",
     "rtl/htd_sram_256x32.sv",

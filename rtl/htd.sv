@@ -741,6 +741,14 @@ module htd #(
   // Registers
   // -------------------------------------------------------------------------
 
+  // Metal-programmable revision: the ID register's bits [7:0], and its low
+  // four bits as the IDCODE's version
+  logic [7:0] revision;
+
+  htd_revision u_rev (
+    .revision (revision)
+  );
+
   htd_regs u_regs (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
@@ -770,7 +778,8 @@ module htd #(
     .mbist_running (mbist_running),
     .err_packet    (err_packet),
     .err_align     (err_align),
-    .pixel_staged  (pixel_staged)
+    .pixel_staged  (pixel_staged),
+    .revision      (revision)
   );
 
   // -------------------------------------------------------------------------
@@ -820,7 +829,8 @@ module htd #(
     .aborted     (mbist_aborted),
     .fail        (mbist_fail),
     .first_macro (mbist_first_macro),
-    .first_addr  (mbist_first_addr)
+    .first_addr  (mbist_first_addr),
+    .version     (revision[3:0])
   );
 
 endmodule

@@ -38,7 +38,10 @@ module htd_regs (
 
   input  logic        err_packet,
   input  logic        err_align,
-  input  logic        pixel_staged
+  input  logic        pixel_staged,
+
+  // metal-programmable revision (htd_revision)
+  input  logic [7:0]  revision
 );
 
   // -------------------------------------------------------------------------
@@ -55,7 +58,8 @@ module htd_regs (
   localparam logic [7:0]  ADDR_ERR_REG     = 8'h07;
   localparam logic [7:0]  ADDR_PIXELS      = 8'h08;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4854_4401;
+  // ID register: 0x485444 above the revision field, 0x48544401 at release
+  localparam logic [23:0] ID_BASE          = 24'h48_5444;
 
   localparam int          QUEUE_DEPTH      = 4;
 
@@ -195,7 +199,7 @@ module htd_regs (
   always_comb begin
     read_refused = 1'b0;
     case (rd_addr)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {ID_BASE, revision};
       ADDR_LINE_LEN:    read_value = {21'd0, line_len};
       ADDR_STRIP_LINES: read_value = {25'd0, strip_lines};
       ADDR_BG_COUNT:    read_value = {28'd0, bg_count};

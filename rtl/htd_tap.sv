@@ -16,7 +16,9 @@ module htd_tap (
   input  logic        aborted,
   input  logic [14:0] fail,
   input  logic [3:0]  first_macro,
-  input  logic [8:0]  first_addr
+  input  logic [8:0]  first_addr,
+  // IDCODE version field, the metal-programmable revision's low bits
+  input  logic [3:0]  version
 );
 
   // -------------------------------------------------------------------------
@@ -47,7 +49,9 @@ module htd_tap (
   localparam logic [3:0] IR_MBIST_STAT    = 4'b0011;
   localparam logic [3:0] IR_CAPTURE       = 4'b0101;
 
-  localparam logic [31:0] IDCODE          = 32'h1485_4001;
+  // IDCODE below the version field: part 0x4854, manufacturer 0x000,
+  // 0x14854001 with version 1 at release
+  localparam logic [27:0] IDCODE_BASE     = 28'h485_4001;
 
   // -------------------------------------------------------------------------
   // Controller
@@ -136,7 +140,7 @@ module htd_tap (
       dr_q <= '0;
     end else if (state_q == CAPTURE_DR) begin
       case (ir_q)
-        IR_IDCODE:     dr_q <= IDCODE;
+        IR_IDCODE:     dr_q <= {version, IDCODE_BASE};
         IR_MBIST_CTRL: dr_q <= {24'd0, ctrl_q};
         IR_MBIST_STAT: dr_q <= status;
         default:       dr_q <= '0;

@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile  equivalence proofs of the rewritten FMA and elimination test
+# Makefile  equivalence proofs of rewritten blocks against earlier RTL
 # ===========================================================================
 
 HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -13,6 +13,9 @@ FMA       := $(RTL)/htd_fma.sv
 INV       := $(RTL)/htd_inv.sv
 INV_PARTS := $(RTL)/htd_clock_gate.sv $(RTL)/htd_inv_conv.sv $(RTL)/htd_inv_seed.sv \
              $(RTL)/htd_fma.sv $(RTL)/htd_inv_quant.sv $(ROOT)/tests/gate/sg13g2_slgcp_1.v
+REGS      := $(RTL)/htd_regs.sv
+TAP       := $(RTL)/htd_tap.sv
+REVISION  := $(RTL)/htd_revision.sv
 
 # Any warning is an error, and a pass needs the verdict lines in the log.
 # A proof still running after five minutes is stopped and fails; each one
@@ -21,11 +24,12 @@ PROVE     := timeout 300 $(YOSYS) -q -e '.*'
 PROVEN    := '^  Of those cells [1-9][0-9]* are proven and 0 are unproven\.$$'
 UNPROVEN  := '^ERROR: Found [1-9][0-9]* unproven \$$equiv cells in .equiv_status -assert.\.$$'
 
-.PHONY: check check-wrong check-fma check-inv wrong-fma wrong-inv
+.PHONY: check check-wrong check-fma check-inv check-regs check-tap \
+        wrong-fma wrong-inv wrong-regs wrong-tap
 
-check: check-fma check-inv
+check: check-fma check-inv check-regs check-tap
 
-check-wrong: wrong-fma wrong-inv
+check-wrong: wrong-fma wrong-inv wrong-regs wrong-tap
 
 # ---------------------------------------------------------------------------
 # FMA stage 5 against the earlier behavioural rounding
@@ -87,3 +91,70 @@ wrong-inv:
 	  || { tail -n 20 $(BUILD)/inv-wrong.log; false; }
 	grep -q '^  Unproven \$$equiv .* \\elimination_end_gold \\elimination_end_gate$$' $(BUILD)/inv-wrong.log
 	@echo "the elimination proof rejects a step-0 test that misses bit 0"
+
+# ---------------------------------------------------------------------------
+# ID register against release 1.4
+# ---------------------------------------------------------------------------
+
+# Both sides sit in a wrapper with release 1.4's ports, so that their flat
+# names match. The release side reads the revision and ignores it.
+REGS_BLOCK   := $(HERE)/htd_regs_id_ref.svh
+REGS_WRAPPER := $(HERE)/htd_regs_release.sv
+
+check-regs:
+	rm -rf $(BUILD)/regs $(BUILD)/regs.log
+	mkdir -p $(BUILD)/regs/release
+	$(PYTHON) $(HERE)/splice.py $(REGS) $(REGS_BLOCK) htd_regs $(BUILD)/regs/release/htd_regs.sv
+	cp $(REGS) $(REVISION) $(REGS_WRAPPER) $(BUILD)/regs/
+	cd $(BUILD)/regs && $(PROVE) -l $(BUILD)/regs.log -s $(HERE)/htd_regs.ys > /dev/null 2>&1 \
+	  || { tail -n 20 $(BUILD)/regs.log; false; }
+	grep -q '^Build succeeded: 0 errors, 0 warnings$$' $(BUILD)/regs.log
+	grep $(PROVEN) $(BUILD)/regs.log
+
+# Passes only when the proof fails at the ID register's bit 7 for a
+# revision whose bit 7 is set.
+wrong-regs:
+	rm -rf $(BUILD)/regs-wrong $(BUILD)/regs-wrong.log
+	mkdir -p $(BUILD)/regs-wrong/release
+	$(PYTHON) $(HERE)/splice.py $(REGS) $(REGS_BLOCK) htd_regs $(BUILD)/regs-wrong/release/htd_regs.sv
+	cp $(REGS) $(REGS_WRAPPER) $(BUILD)/regs-wrong/
+	sed 's/htd_revision_zero u_bit7 /htd_revision_one  u_bit7 /' $(REVISION) > $(BUILD)/regs-wrong/htd_revision.sv
+	! cmp -s $(REVISION) $(BUILD)/regs-wrong/htd_revision.sv
+	cd $(BUILD)/regs-wrong && ! $(PROVE) -l $(BUILD)/regs-wrong.log -s $(HERE)/htd_regs.ys > /dev/null 2>&1
+	grep $(UNPROVEN) $(BUILD)/regs-wrong.log \
+	  || { tail -n 20 $(BUILD)/regs-wrong.log; false; }
+	grep -q '^  Unproven \$$equiv .* \\u_regs\.read_value_gold \[7\] \\u_regs\.read_value_gate \[7\]$$' $(BUILD)/regs-wrong.log
+	@echo "the ID register proof rejects a revision with bit 7 set"
+
+# ---------------------------------------------------------------------------
+# IDCODE against release 1.4
+# ---------------------------------------------------------------------------
+
+TAP_BLOCK   := $(HERE)/htd_tap_idcode_ref.svh
+TAP_WRAPPER := $(HERE)/htd_tap_release.sv
+TAP_PARTS   := $(RTL)/htd_sync.sv
+
+check-tap:
+	rm -rf $(BUILD)/tap $(BUILD)/tap.log
+	mkdir -p $(BUILD)/tap/release
+	$(PYTHON) $(HERE)/splice.py $(TAP) $(TAP_BLOCK) htd_tap $(BUILD)/tap/release/htd_tap.sv
+	cp $(TAP) $(TAP_PARTS) $(REVISION) $(TAP_WRAPPER) $(BUILD)/tap/
+	cd $(BUILD)/tap && $(PROVE) -l $(BUILD)/tap.log -s $(HERE)/htd_tap.ys > /dev/null 2>&1 \
+	  || { tail -n 20 $(BUILD)/tap.log; false; }
+	grep -q '^Build succeeded: 0 errors, 0 warnings$$' $(BUILD)/tap.log
+	grep $(PROVEN) $(BUILD)/tap.log
+
+# Passes only when the proof fails at IDCODE bit 30, the version's bit 2,
+# for a revision whose bit 2 is set.
+wrong-tap:
+	rm -rf $(BUILD)/tap-wrong $(BUILD)/tap-wrong.log
+	mkdir -p $(BUILD)/tap-wrong/release
+	$(PYTHON) $(HERE)/splice.py $(TAP) $(TAP_BLOCK) htd_tap $(BUILD)/tap-wrong/release/htd_tap.sv
+	cp $(TAP) $(TAP_PARTS) $(TAP_WRAPPER) $(BUILD)/tap-wrong/
+	sed 's/htd_revision_zero u_bit2 /htd_revision_one  u_bit2 /' $(REVISION) > $(BUILD)/tap-wrong/htd_revision.sv
+	! cmp -s $(REVISION) $(BUILD)/tap-wrong/htd_revision.sv
+	cd $(BUILD)/tap-wrong && ! $(PROVE) -l $(BUILD)/tap-wrong.log -s $(HERE)/htd_tap.ys > /dev/null 2>&1
+	grep $(UNPROVEN) $(BUILD)/tap-wrong.log \
+	  || { tail -n 20 $(BUILD)/tap-wrong.log; false; }
+	grep -q '^  Unproven \$$equiv .* \\u_tap\.dr_q_gold \[30\] \\u_tap\.dr_q_gate \[30\]$$' $(BUILD)/tap-wrong.log
+	@echo "the IDCODE proof rejects a revision with bit 2 set"

@@ -47,7 +47,7 @@ ci-flow: place checks fault-floorplan image synth-repeat fault-synth-repeat
 # config), so constraint edits restart the flow at the floorplan.
 
 $(STAMPS)/synth.in: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(FLOW_CONFIG) flow/synth.tcl flow/synth_map.tcl flow/synth_units.tcl scripts/unit_cells.py rtl="$(RTL)"
+	@scripts/stamp.sh $@ $(RTL) $(FLOW_CONFIG) flow/synth.tcl flow/synth_map.tcl flow/synth_units.tcl flow/revision_cells.v scripts/unit_cells.py rtl="$(RTL)"
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
 	@mkdir -p $(REPORTS)
@@ -81,7 +81,7 @@ fault-synth-repeat: $(STAMPS)/synth.done
 
 $(STAMPS)/floorplan.in: $(STAMPS)/synth.done FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/1_2_yosys.v $(SDC_FILES) $(FLOW_CONFIG) \
-	  flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
+	  flow/tracks.tcl flow/fastroute.tcl flow/revision.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
 	  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl sdc=$(SDC)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
@@ -93,7 +93,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
 # -----------------------------------------------------------------------------
 
 $(STAMPS)/place.in: $(STAMPS)/floorplan.done FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/floorplan.in flow/pins.tcl
+	@scripts/stamp.sh $@ $(STAMPS)/floorplan.in flow/pins.tcl flow/spares.tcl
 
 $(STAMPS)/place.done: $(STAMPS)/place.in
 	$(ORFS) do-place
@@ -115,24 +115,39 @@ $(STAMPS)/checks.in: $(STAMPS)/place.done FORCE
 
 $(STAMPS)/checks.done: $(STAMPS)/checks.in
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_7_check_flow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan \
+	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt
 	@touch $@
 
-# The check must reject a rotated macro and a pin on the wrong edge.
-FAULT_ODB := $(CURDIR)/$(FLOW_DIR)/faults/floorplan_rotated_macro.odb
+# The check must reject a rotated macro and a pin on the wrong edge, and
+# spare clusters that are missing, in a halo or not tied.
+FAULT_ODB  := $(CURDIR)/$(FLOW_DIR)/faults/floorplan_rotated_macro.odb
+SPARES_ODB := $(CURDIR)/$(FLOW_DIR)/faults/floorplan_spares.odb
 
 $(STAMPS)/fault.in: $(STAMPS)/place.done FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/place.in scripts/check_floorplan.tcl tests/faults/floorplan_rotated_macro.tcl
+	@scripts/stamp.sh $@ $(STAMPS)/place.in scripts/check_floorplan.tcl tests/faults/floorplan_rotated_macro.tcl \
+	  tests/faults/floorplan_spares.tcl
 
 $(STAMPS)/fault.done: $(STAMPS)/fault.in
 	@mkdir -p $(dir $(FAULT_ODB))
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/floorplan_rotated_macro.tcl \
 	  RUN_LOG_NAME_STEM=fault_floorplan_build HTD_CHECK_ODB=$(FAULT_ODB)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=fault_floorplan_check HTD_CHECK_ODB=$(FAULT_ODB)
+	  RUN_LOG_NAME_STEM=fault_floorplan_check HTD_CHECK_ODB=$(FAULT_ODB) \
+	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt
 	grep -q "u_lib.u_macro is R0, MX expected" $(LOGS)/fault_floorplan_check.log
 	grep -q "pin out_valid is west, east expected" $(LOGS)/fault_floorplan_check.log
 	@echo "check_floorplan rejects the rotated macro and the misplaced pin"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/floorplan_spares.tcl \
+	  RUN_LOG_NAME_STEM=fault_spares_build HTD_CHECK_ODB=$(SPARES_ODB)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=fault_spares_check HTD_CHECK_ODB=$(SPARES_ODB) \
+	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt
+	grep -q "^FAIL: spare spare_x[0-9]*_y[0-9]*_inv_a is over the halo of u_lib.u_macro" $(LOGS)/fault_spares_check.log
+	grep -q "^FAIL: .* um from the nearest spare cluster, 150 um allowed" $(LOGS)/fault_spares_check.log
+	grep -q "^FAIL: input spare_x[0-9]*_y[0-9]*_mux2/S is not tied in its cluster" $(LOGS)/fault_spares_check.log
+	grep -q "^FAIL: revision bit 3: tie cells are not side by side" $(LOGS)/fault_spares_check.log
+	@echo "check_floorplan rejects a missing, a misplaced and an untied spare cluster, and a split revision pair"
 	@touch $@
 
 # -----------------------------------------------------------------------------
@@ -344,7 +359,7 @@ signoff: eco
 signoff-run: $(ECO_STAMPS)/eco.done views
 	signoff run -j $(NUM_CORES) signoff/htd.toml --record
 
-own-checks: final-floorplan-check
+own-checks: final-floorplan-check check-spare-access check-spare-access-wrong
 	$(MAKE) -C tests/scan check
 	$(MAKE) -C tests/mbist check
 	$(MAKE) -C tests/reset check
@@ -353,7 +368,29 @@ own-checks: final-floorplan-check
 # Utilization, outline, macro rows and pins of the routed design
 final-floorplan-check: $(ECO_STAMPS)/eco.done
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=6_check_floorplan HTD_CHECK_ODB=$(CURDIR)/$(FINAL_ODB)
+	  RUN_LOG_NAME_STEM=6_check_floorplan HTD_CHECK_ODB=$(CURDIR)/$(FINAL_ODB) \
+	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt
+
+# Router access points on every pin of the spare and revision cells. The
+# planted case, a spare made again after routing, must fail on its pins.
+ACCESS_FAULT_ODB := $(CURDIR)/$(ECO_DIR)/faults/spare_access.odb
+
+.PHONY: check-spare-access check-spare-access-wrong
+
+check-spare-access: $(ECO_STAMPS)/eco.done
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_spare_access.tcl \
+	  RUN_LOG_NAME_STEM=6_check_spare_access HTD_CHECK_ODB=$(CURDIR)/$(FINAL_ODB)
+
+check-spare-access-wrong: $(ECO_STAMPS)/eco.done
+	@mkdir -p $(dir $(ACCESS_FAULT_ODB))
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/tests/faults/spare_access.tcl \
+	  RUN_LOG_NAME_STEM=fault_spare_access_build HTD_CHECK_ODB=$(CURDIR)/$(FINAL_ODB) \
+	  HTD_FAULT_ODB=$(ACCESS_FAULT_ODB)
+	! $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_spare_access.tcl \
+	  RUN_LOG_NAME_STEM=fault_spare_access_check HTD_CHECK_ODB=$(ACCESS_FAULT_ODB)
+	grep -q "^FAIL: spare_x[0-9]*_y[0-9]*_mux2/S has no access point in the routed database" \
+	  $(ECO_DIR)/logs/ihp-sg13g2/htd/base/fault_spare_access_check.log
+	@echo "check_spare_access rejects a spare made after routing"
 
 # IR drop map of the last sign-off run, and the hot-spot regions over the
 # limit for flow/hotspots.tcl

@@ -75,10 +75,14 @@ export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export REMOVE_ABC_BUFFERS = 1
 
+export PRE_FLOORPLAN_TCL   = $(HTD_FLOW)/revision.tcl
 export PRE_PDN_TCL         = $(HTD_FLOW)/scan.tcl
 export IO_CONSTRAINTS      = $(HTD_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(HTD_FLOW)/macros.tcl
-export MACRO_PLACE_HALO    = 10 10
+# The halo is also read after the floorplan (flow/spares.tcl), where the
+# flow no longer passes MACRO_PLACE_HALO.
+export HTD_MACRO_HALO      = 10
+export MACRO_PLACE_HALO    = $(HTD_MACRO_HALO) $(HTD_MACRO_HALO)
 export TAPCELL_TCL         = $(HTD_FLOW)/rows.tcl
 export PDN_TCL             = $(HTD_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(HTD_FLOW)/supply_pins.tcl
@@ -91,4 +95,6 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL   = $(HTD_FLOW)/pins.tcl
+# Spare-cell clusters and the revision cells' pairs (flow/spares.tcl)
+export POST_GLOBAL_PLACE_TCL  = $(HTD_FLOW)/spares.tcl
 export SKIP_REPORT_METRICS    = 1

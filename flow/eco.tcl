@@ -755,13 +755,14 @@ proc legalize_changed {} {
     }
     set before [dict get $::cells_before $name]
     if {[lindex $before 0] eq [[$inst getMaster] getName]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus FIRM
-      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach item $held {
+    lassign $item inst status
+    $inst setPlacementStatus $status
   }
 }
 

@@ -8,6 +8,14 @@
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 
+# The revision bits' RTL drives constants. Their synthesis view holds the
+# kit's tie cells instead (flow/revision_cells.v), whose outputs synthesis
+# cannot see through, so that the value stays out of the read logic and a
+# metal-only change can set another revision.
+# The front end names each instance's module apart (htd_revision_one$htd...).
+read_verilog -overwrite [file dirname $::env(SYNTH_SCRIPT)]/revision_cells.v
+chtype -set htd_revision_one {t:htd_revision_one$*}
+chtype -set htd_revision_zero {t:htd_revision_zero$*}
 hierarchy -check -top $::env(DESIGN_NAME)
 
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -254,6 +254,185 @@ foreach net {VDD VSS} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare clusters and revision cells
+# -----------------------------------------------------------------------------
+
+set spare_reach     150.0
+set spare_share_max   2.0
+set cluster_masters {
+  nand2_a sg13g2_nand2_1  nand2_b sg13g2_nand2_1  nor2_a sg13g2_nor2_1  nor2_b sg13g2_nor2_1
+  inv_a   sg13g2_inv_1    inv_b   sg13g2_inv_4    aoi21  sg13g2_a21oi_1 mux2   sg13g2_mux2_1
+  buf     sg13g2_buf_2    dff     sg13g2_dfrbp_1  tie_a  sg13g2_tielo   tie_b  sg13g2_tielo
+  tie_c   sg13g2_tielo
+}
+
+# Keep-outs: macros with their halo, and hard blockages
+set keepouts {}
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+                         [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keepouts [list "a hard blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set spare_cells 0
+set spare_ties  0
+set logic_cells {}
+array set cluster_parts {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [$inst getMaster]
+  if {![regexp {^(spare_x\d+_y\d+)_(\w+)$} $name -> cluster role]} {
+    if {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap|antenna)} [$master getName]] &&
+        ![regexp {^u_rev[./]} $name]} {
+      set box [$inst getBBox]
+      lappend logic_cells [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    continue
+  }
+  if {[string match tie_* $role]} {
+    incr spare_ties
+  } else {
+    incr spare_cells
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout owner x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      fail "spare $name is over the halo of $owner"
+      break
+    }
+  }
+  if {![dict exists $cluster_masters $role] || [dict get $cluster_masters $role] ne [$master getName]} {
+    fail "spare $name is [$master getName], not a cluster cell"
+    continue
+  }
+  if {$role ne "dff" && ![$inst isDoNotTouch]} {
+    fail "spare $name is not dont_touch"
+  }
+  lappend cluster_parts($cluster) [list $role $inst]
+}
+
+# A cluster is complete with every cell, each input on a tie cell of its
+# own cluster, and every output other than the ties' open.
+set clusters {}
+foreach cluster [lsort [array names cluster_parts]] {
+  set roles [lsort [lmap part $cluster_parts($cluster) {lindex $part 0}]]
+  if {$roles ne [lsort [dict keys $cluster_masters]]} {
+    fail "cluster $cluster is incomplete: $roles"
+    continue
+  }
+  set complete 1
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach part $cluster_parts($cluster) {
+    lassign $part role inst
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$role ni {tie_a tie_b tie_c} && $net ne "NULL"} {
+          fail "spare [$inst getName] drives [$net getName]"
+          set complete 0
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match ${cluster}_tie_* [[$driver getInst] getName]]} {
+        fail "input [$inst getName]/[[$iterm getMTerm] getName] is not tied in its cluster"
+        set complete 0
+      }
+    }
+  }
+  if {$complete} {
+    set count [llength $cluster_parts($cluster)]
+    lappend clusters [list $cluster [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  }
+}
+
+# Share of the synthesized logic cells (the flat netlist, ABC buffers
+# excluded). The limit counts the spare cells; their tie cells are stated too.
+set synth_cells 0
+if {[info exists ::env(HTD_SYNTH_UNITS)] && [file readable $::env(HTD_SYNTH_UNITS)]} {
+  set report [open $::env(HTD_SYNTH_UNITS)]
+  regexp -line {^flat\s+(\d+)\s} [read $report] -> synth_cells
+  close $report
+}
+if {$synth_cells == 0} {
+  fail "no synthesized cell count (HTD_SYNTH_UNITS)"
+} else {
+  set share [expr {100.0 * $spare_cells / $synth_cells}]
+  puts [format "spare clusters %d complete, %d spare cells (%.2f%% of %d synthesized logic cells), %d tie cells" \
+    [llength $clusters] $spare_cells $share $synth_cells $spare_ties]
+  if {$share > $spare_share_max} {
+    fail [format "spare cells are %.2f%% of the logic, %.1f%% allowed" $share $spare_share_max]
+  }
+}
+
+# Greatest distance from a logic cell to the nearest complete cluster
+if {[llength $clusters] == 0} {
+  fail "no complete spare cluster"
+} else {
+  set worst 0.0
+  set worst_cell ""
+  foreach cell $logic_cells {
+    lassign $cell name x y
+    set nearest 1e12
+    foreach cluster $clusters {
+      set distance [expr {hypot($x - [lindex $cluster 1], $y - [lindex $cluster 2])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  set worst [um $worst]
+  puts [format "greatest distance to a spare cluster %.1f um, from %s (%d logic cells)" \
+    $worst $worst_cell [llength $logic_cells]]
+  if {$worst > $spare_reach} {
+    fail [format "%s is %.1f um from the nearest spare cluster, %.0f um allowed" $worst_cell $worst $spare_reach]
+  }
+}
+
+# Revision bits: a tie-high and a tie-low cell side by side, both dont_touch,
+# exactly one of them driving the bit
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst u_rev.u_bit$bit.tie_hi]
+  set low  [$block findInst u_rev.u_bit$bit.tie_lo]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    fail "revision bit $bit has no tie pair"
+    continue
+  }
+  set high_box [$high getBBox]
+  set low_box  [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] ||
+      ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    fail "revision bit $bit: tie cells are not side by side"
+  }
+  if {![$high isDoNotTouch] || ![$low isDoNotTouch]} {
+    fail "revision bit $bit: tie cells are not dont_touch"
+  }
+  set drivers [expr {([[$high findITerm L_HI] getNet] ne "NULL") + ([[$low findITerm L_LO] getNet] ne "NULL")}]
+  if {$drivers != 1} {
+    fail "revision bit $bit: $drivers tie cells connected, 1 expected"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Scan and routing layers
 # -----------------------------------------------------------------------------
 
@@ -263,7 +442,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_df} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      fail "spare flop [$inst getName] is a scan flop"
+    }
+  } elseif {[regexp {^sg13g2_df} $master] && ![string match spare_* [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }

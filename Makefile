@@ -147,7 +147,10 @@ $(STAMPS)/fault.done: $(STAMPS)/fault.in
 	grep -q "^FAIL: .* um from the nearest spare cluster, 150 um allowed" $(LOGS)/fault_spares_check.log
 	grep -q "^FAIL: input spare_x[0-9]*_y[0-9]*_mux2/S is not tied in its cluster" $(LOGS)/fault_spares_check.log
 	grep -q "^FAIL: revision bit 3: tie cells are not side by side" $(LOGS)/fault_spares_check.log
-	@echo "check_floorplan rejects a missing, a misplaced and an untied spare cluster, and a split revision pair"
+	grep -q "^FAIL: revision bit 5: a tie cell has a supply pin off VDD or VSS" $(LOGS)/fault_spares_check.log
+	grep -q "^FAIL: spare spare_x[0-9]*_y[0-9]*_mux2 is not dont_touch" $(LOGS)/fault_spares_check.log
+	grep -q "^FAIL: the row site at .* um from the nearest spare cluster, 150 um allowed" $(LOGS)/fault_spares_check.log
+	@echo "check_floorplan rejects a missing, a misplaced and an untied spare cluster, and a split or unpowered revision pair"
 	@touch $@
 
 # -----------------------------------------------------------------------------
@@ -340,6 +343,15 @@ $(ECO_DIR)/reports/htd_final.png: $(ECO_STAMPS)/eco.done scripts/layout_image.tc
 	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb HTD_IMAGE=$(CURDIR)/$@ \
 	  openroad -no_splash -exit scripts/layout_image.tcl
 
+# Six spare clusters in band A, highlighted, on the final layout
+.PHONY: spare-image
+spare-image: $(ECO_DIR)/reports/htd_spares.png
+
+$(ECO_DIR)/reports/htd_spares.png: $(ECO_STAMPS)/eco.done scripts/spare_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(FINAL_ODB) HTD_IMAGE=$(CURDIR)/$@ \
+	  HTD_IMAGE_AREA="1150 1260 1660 1530" openroad -gui -no_splash scripts/spare_image.tcl
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -353,7 +365,7 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 .PHONY: signoff signoff-run own-checks final-floorplan-check ir-map
 
 signoff: eco
-	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image check-views || status=$$?; \
+	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image spare-image check-views || status=$$?; \
 	  $(MAKE) -k ir-map current-density current-density-wrong || status=$$?; exit $$status
 
 signoff-run: $(ECO_STAMPS)/eco.done views
@@ -369,7 +381,7 @@ own-checks: final-floorplan-check check-spare-access check-spare-access-wrong
 final-floorplan-check: $(ECO_STAMPS)/eco.done
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=6_check_floorplan HTD_CHECK_ODB=$(CURDIR)/$(FINAL_ODB) \
-	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt
+	  HTD_SYNTH_UNITS=$(CURDIR)/$(REPORTS)/synth_units.txt HTD_CHECK_TREE=1
 
 # Router access points on every pin of the spare and revision cells. The
 # planted case, a spare made again after routing, must fail on its pins.

@@ -201,3 +201,44 @@ H2   The via up to TopMetal2 is the ring          serious  Crossing vias have ex
      strap: a VDD to VSS short on TopMetal1 at                                                          and DRC
      every TopMetal2 crossing
 ==== ============================================ ======== ============================================ ================================
+
+6 Findings from the ECO-readiness review
+========================================
+
+Sections 8.7 and 8.8 of the specification (spare cells and revision cells)
+were read before the release run by a reviewer who had no part in the
+change, against the placed and clock-tree databases of run r21's first
+pass. The findings and their fixes are given below.
+
+==== ============================================ ======== ============================================ ================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ================================
+E1   The 16 revision cells have no supply         serious  The placement stage clears their dont_touch, floorplan check (supply pins of
+     connection: they are dont_touch from the              runs ``global_connect`` and sets it again    spares and revision cells), its
+     floorplan on, and ``global_connect`` skips            (``flow/spares.tcl``)                        planted case; run r21, LVS
+     them; the floorplan check failed on every
+     bit
+E2   An ECO script cannot rewire a spare or a     serious  The integration notes give the order: clear  integration notes, section 10
+     revision cell: OpenROAD refuses to connect            dont_touch, rewire, ``global_connect``, set
+     or disconnect a pin of a dont_touch cell,             it again, reroute; the RTL of a revision
+     and ``global_connect`` skips it                       change swaps the bit's module
+E3   The 2% limit holds for the ten spare cells   moderate The specification states both shares:        floorplan check (spare share)
+     of a cluster, not with the three tie cells            1.65% for the spare cells, against 2%, and
+     (2.15% in all)                                        2.15% with the ties, three a cluster being
+                                                           the fewest for 20 inputs
+E4   Revisions 0x01 and 0x11 give the same        moderate The specification and the notes state that   ``make -C tests/revision check``
+     IDCODE, and the integration notes still call          revisions 16 apart share an IDCODE; the      (revision 0x5A gives IDCODE
+     the IDCODE a constant of the RTL                      notes drop the constant                      version 0xA)
+E5   The grid is sized by a typed-in 215 µm       minor    The stage derives the columns and rows from  run r21 (same grid, 14 × 10
+     pitch, and the text gives both bands as               the 150 µm reach less a 5 µm snap margin;    tiles); floorplan check
+     592.56 µm; a cluster snaps up to 3 µm from            the text gives 591.12 and 594.00 µm
+     its tile's middle
+E6   The check exempts the spare flip-flops from  minor    On the final database the check requires     floorplan check on the final
+     dont_touch on every database                          dont_touch on the flip-flops too             database, planted case
+E7   The reach is measured only on today's        minor    The check also gives the greatest distance   floorplan check (146.5 µm on
+     cells, so a cell that a later repair places           from any row site outside the hard           r21's placement), planted case
+     in an empty corner may be out of reach                blockages, and fails over 150 µm
+E8   An ECO engineer cannot tell which inputs     minor    The specification gives each role's tie net, specification, section 8.7
+     hang on which tie, where the grid's indices           the grid's origin, and that a cluster has
+     start, or how to feed a spare flip-flop               no tie-high
+==== ============================================ ======== ============================================ ================================

@@ -180,7 +180,8 @@ zero.
 ======= ============ ====== ============ ============================================
 Address Name         Access Reset        Contents
 ======= ============ ====== ============ ============================================
-0x00    ID           RO     0x48544401   block identifier and revision
+0x00    ID           RO     0x48544401   [31:8] block identifier 0x485444,
+                                         [7:0] revision, set in metal
 0x01    LINE_LEN     RW     1024         [10:0] pixels a line, even, 2 to 1,024
 0x02    STRIP_LINES  RW     1            [6:0] lines a strip, 1 to 64
 0x03    BG_COUNT     RW     0            [3:0] background count m, 0 to 8
@@ -243,7 +244,10 @@ BYPASS      0b1111 BYPASS       1
 others             BYPASS       1
 =========== ====== ============ ======================================
 
-The IDCODE manufacturer field is zero, for the chip integrator to set. The
+The IDCODE's version field (bits [31:28]) is the low four bits of the ID
+register's revision, and both are set in metal (specification, section 8.8),
+so a metal-only revision changes them together. The IDCODE manufacturer field
+is zero, for the chip integrator to set. The
 MBIST registers are laid out as below. MBIST_CTRL is written on Update-DR and
 captures its current value. MBIST_STATUS is read-only.
 

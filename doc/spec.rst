@@ -746,6 +746,132 @@ command's help on closing (topic ``closing``, section "Power (every kit)")
 gives the same reading: the technology LEF's DCCURRENTDENSITY values are in
 mA per µm or per cut. The kit's layout-rule document was not read.
 
+8.7 Spare cells
+---------------
+
+Clusters of spare cells are placed over the logic areas so that a late
+change can be made as a metal-only ECO. They serve ECOs and nothing else:
+no function uses them, and they are not counted in the logic-cell figures of
+section 5. Each cluster holds the ten spare cells below, chosen for the
+gates that a late fix most often needs, and three tie-low cells that hold
+their 20 inputs low. A tie cell takes at most eight inputs, the library's
+fanout limit, so three is the fewest. All outputs other than the ties' are
+left open. A cluster has no tie-high cell.
+
+============= ================== ===== ======== ===================================
+Role          Cell               Count Tie net  Use
+============= ================== ===== ======== ===================================
+nand2_a, _b   ``sg13g2_nand2_1`` 2     tie_a    logic fix
+nor2_a, _b    ``sg13g2_nor2_1``  2     tie_a    logic fix
+inv_a         ``sg13g2_inv_1``   1     tie_b    inversion, polarity fix
+inv_b         ``sg13g2_inv_4``   1     tie_b    inversion driving a longer net
+aoi21         ``sg13g2_a21oi_1`` 1     tie_b    AND-OR-invert fix
+mux2          ``sg13g2_mux2_1``  1     tie_b    select or bypass
+buf           ``sg13g2_buf_2``   1     tie_c    repeater, hold or slew fix
+dff           ``sg13g2_dfrbp_1`` 1     tie_c    flip-flop with reset
+tie_a to _c   ``sg13g2_tielo``   3              ties of the cluster's inputs
+============= ================== ===== ======== ===================================
+
+Every logic cell must lie within 150 µm, in a straight line, of a complete
+cluster. On a grid of w × h tiles with a cluster in the middle of each, the
+farthest point of a tile lies √((w/2)² + (h/2)²) from its cluster. A
+cluster snaps to rows and sites, up to about 3 µm from a tile's middle, so
+the tiles are sized for 145 µm. The rows of tiles follow the bands and macro
+rows of section 8.2, so that no tile straddles a band's edge. With the
+core's width (2,955.84 µm) in n columns, a band or macro row of height H
+takes ⌈H / 2√(145² − (1,477.92/n)²)⌉ rows of tiles. Fourteen columns of
+211.13 µm allow tiles 198.81 µm tall and give the fewest tiles: three rows
+in each band (591.12 µm for band B and 594.00 µm for band A, as the rows'
+grid places R2 and R3), one in R1 and one in R4 (191.34 µm each), and two
+in R2 with R3 (382.68 µm). Band A's tiles, 211.13 × 198.00 µm, reach
+√(105.56² + 99.00²) = 144.7 µm. Thirteen columns would allow only 180 µm
+and need four rows a band.
+
+The stage (``flow/spares.tcl``, after global placement) finds the bands
+from the placed macros, derives the grid as above from a reach of 150 µm
+(``HTD_SPARE_REACH``), and puts each tile's cluster at the legal spot
+nearest the tile's middle, on two adjacent rows, clear of every macro and
+its 10 µm halo and of the hard blockages. A tile with no such spot, one
+under a macro, gets no cluster. The clusters in the macro rows serve the
+logic beside the macros, in the channels and over STAGE.
+
+This gives 105 clusters (run r21): 84 in the bands, 4 in R1, 10 in R2 and
+R3 and 7 in R4. They hold 1,050 spare cells, 1.65% of the 63,572
+synthesized logic cells (the flat netlist, ABC buffers excluded), within
+the 2% allowed for spare cells. With their 315 tie cells the clusters hold
+1,365 cells, 2.15% of the logic cells. The clusters take 16,384 µm² of cell
+area, 0.28% of the core. On r21's placed design the greatest distance from
+a logic cell to the middle of a complete cluster is 145.2 µm, and from any
+row site outside the hard blockages 146.5 µm, so that a cell that a later
+repair or ECO places anywhere is still within reach.
+
+The clusters are placed on legal sites and held FIRM, so that detailed
+placement moves the logic around them. Every spare cell other than the
+flip-flop is dont_touch from the start, so that timing repair, buffer
+removal and the tree builder leave it as placed. The flip-flops get
+dont_touch once the clock tree is built, because the tree builder stops on a
+dont_touch flip-flop (ODB-0370). They stay off the clock tree and the scan
+chains. Their clock, data and reset inputs are tied low, so they hold Q at
+0, draw no clock power and load no branch of the tree, and a flip-flop on a
+chain would change that chain's length and order in the ECO that takes it
+into use. They are plain ``sg13g2_dfrbp_1`` cells, which scan replacement,
+run before they exist, never sees. A flip-flop taken into use needs its
+clock from a leaf of the tree and its reset from the core reset, and it
+stays outside scan.
+
+Every spare cell is named ``spare_xCC_yRR_ROLE``, with the tile's column CC
+(00 to 13 from the west) and row RR (00 to 09 from the south, R4 first), and
+each tie net has the name of its tie cell. An ECO script or a ``[frozen]``
+``except`` finds them by the prefix ``spare_``. The floorplan check
+(``scripts/check_floorplan.tcl``) counts the complete clusters, gives both
+distances above and fails when either exceeds 150 µm, or on a spare over a
+macro or its halo, an input that is not tied in its cluster, a supply pin
+off VDD or VSS, or a spare without dont_touch (on the final database, the
+flip-flops too). ``scripts/check_spare_access.tcl`` checks on the routed
+database that every pin of a spare or revision cell has a router access
+point.
+
+8.8 Revision cells
+------------------
+
+The revision field of the ID register (address 0x00, bits [7:0]) and the
+version field of the TAP's IDCODE (bits [31:28]) come from one wrapper of
+eight metal-programmable bits, ``htd_revision``. The two share bits: the
+IDCODE's version is the revision's low four bits, so that one metal change
+sets both and the two cannot disagree. JTAG gives the version four bits, so
+revisions 16 apart share an IDCODE, and only the ID register tells them
+apart. At reset they read 0x48544401 and 0x14854001, revision 0x01, as in
+release 1.4.
+
+Each bit is a pair of cells, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``,
+placed side by side and both dont_touch, of which one drives the bit's net
+and the other's output is open. In the RTL each bit is a module that drives
+a constant. Synthesis reads the tie-cell view of those modules
+(``flow/revision_cells.v``) instead, so that it cannot fold the value into
+the read logic. The flow sets dont_touch on the 16 cells before the
+floorplan's dead-logic removal and tie-fanout repair (``flow/revision.tcl``),
+and connects their supply pins after placing them
+(``flow/spares.tcl``), since ``global_connect`` skips dont_touch cells.
+
+============ ============================ ==================== ===============
+Bit          Cells                        Net                  Loads
+============ ============================ ==================== ===============
+0 (set)      ``u_rev.u_bit0.tie_hi``,     ``u_rev.u_bit0.q``   ID read, IDCODE
+             ``u_rev.u_bit0.tie_lo``                           capture
+1 to 3       ``u_rev.u_bitN.tie_hi``,     ``u_rev.u_bitN.q``   ID read, IDCODE
+(clear)      ``u_rev.u_bitN.tie_lo``                           capture
+4 to 7       ``u_rev.u_bitN.tie_hi``,     ``u_rev.u_bitN.q``   ID read
+(clear)      ``u_rev.u_bitN.tie_lo``
+============ ============================ ==================== ===============
+
+A revision change moves each changed bit's net ``u_rev.u_bitN.q`` from the
+output pin of one cell of its pair to that of the other. Only that net's
+wiring changes, on Metal1 to Metal5 and Via1 to Via4; the cells, the base
+layers and the grid stay as they are. The RTL of the same revision swaps
+the bit's module in ``rtl/htd_revision.sv`` (``htd_revision_one`` for 1,
+``htd_revision_zero`` for 0), so that the RTL, the netlist and the layout
+agree.
+
 9 Budgets
 =========
 

@@ -24,9 +24,16 @@ set foot   [[macro_box u_corr0.u_macro] yMin]
 set top    [$west yMax]
 set core   [$block getCoreArea]
 
+# The bands run the core's width between the macro rows.
+set band_a_foot [$west yMax]
+set band_a_top  [[macro_box u_inv0.u_macro] yMin]
+set band_b_foot [[macro_box u_corr3.u_macro] yMax]
+
 set regions [list \
   west_channel [list [$west xMax] $foot [$middle xMin] $top] \
   east_channel [list [$middle xMax] $foot [$east xMin] $top] \
+  band_a       [list [$core xMin] $band_a_foot [$core xMax] $band_a_top] \
+  band_b       [list [$core xMin] $band_b_foot [$core xMax] $foot] \
   core         [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
 set report [open $::env(HTD_REPORTS)/grt_channels.txt w]

@@ -10,8 +10,9 @@
 #
 # Bands and macro rows are found from the placed macros, and the legal
 # places from the rows, the hard blockages and the macros' halos: nothing
-# here is a typed-in coordinate. HTD_SPARE_PITCH (um) is the greatest tile
-# size of the grid.
+# here is a typed-in coordinate. The grid follows from the reach: every
+# point of a tile must lie within HTD_SPARE_REACH (um) of the tile's middle,
+# less a margin for the cluster's snap to rows and sites.
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these.
@@ -22,7 +23,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 set spare_prefix spare_
-set spare_pitch  [expr {[info exists ::env(HTD_SPARE_PITCH)] ? $::env(HTD_SPARE_PITCH) : 215.0}]
+set spare_reach  [expr {[info exists ::env(HTD_SPARE_REACH)] ? $::env(HTD_SPARE_REACH) : 150.0}]
+set snap_margin  5.0
 
 # Contents of one cluster: role and master. The three tie cells hold every
 # input low, at most eight inputs each (the library's fanout limit).
@@ -260,6 +262,7 @@ proc place_cell {inst x y} {
 # Each bit's pair goes to the legal spot nearest the connected cell's global
 # placement, tie-high on the left.
 set revision_pairs 0
+set revision_cells {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set hi ""
   set lo ""
@@ -289,6 +292,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lassign $spot x y
   place_cell $hi $x $y
   place_cell $lo [expr {$x + [um [[$hi getMaster] getWidth]]}] $y
+  lappend revision_cells $hi $lo
   incr revision_pairs
 }
 utl::info FLW 966 "$revision_pairs revision pairs placed side by side"
@@ -312,15 +316,35 @@ foreach item [lsort -real -decreasing -index 2 $by_width] {
 set cluster_width  [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
 set cluster_height [expr {2 * $row_height}]
 
-# Tiles: the core's width split into equal columns of at most the pitch,
-# each band or macro row's height split the same way.
-set columns [expr {int(ceil(($core_ux - $core_lx) / $spare_pitch - 1e-9))}]
-set tile_w  [expr {($core_ux - $core_lx) / $columns}]
+# Tiles: the core's width in equal columns, and each band or macro row in
+# equal rows as tall as the columns allow. The number of columns is the one
+# that gives the fewest tiles.
+set reach [expr {$spare_reach - $snap_margin}]
+set best_tiles 0
+for {set count 1} {$count <= 100} {incr count} {
+  set width [expr {($core_ux - $core_lx) / $count}]
+  if {$width / 2.0 >= $reach} {
+    continue
+  }
+  set height [expr {2.0 * sqrt($reach * $reach - $width * $width / 4.0)}]
+  set total 0
+  foreach span $spans {
+    lassign $span y0 y1
+    incr total [expr {$count * int(ceil(($y1 - $y0) / $height - 1e-9))}]
+  }
+  if {$best_tiles == 0 || $total < $best_tiles} {
+    set best_tiles $total
+    set columns    $count
+    set tile_w     $width
+    set tile_h_max $height
+  }
+}
+
 set tiles {}
 set tile_row 0
 foreach span $spans {
   lassign $span y0 y1
-  set rows [expr {int(ceil(($y1 - $y0) / $spare_pitch - 1e-9))}]
+  set rows [expr {int(ceil(($y1 - $y0) / $tile_h_max - 1e-9))}]
   set tile_h [expr {($y1 - $y0) / $rows}]
   for {set r 0} {$r < $rows} {incr r} {
     for {set c 0} {$c < $columns} {incr c} {
@@ -331,8 +355,8 @@ foreach span $spans {
     incr tile_row
   }
 }
-utl::info FLW 967 [format "spare grid: %d columns of %.2f um, %d rows over %d bands and macro rows" \
-  $columns $tile_w $tile_row [llength $spans]]
+utl::info FLW 967 [format "spare grid: %d columns of %.2f um, %d rows of at most %.2f um over %d bands and macro rows" \
+  $columns $tile_w $tile_row $tile_h_max [llength $spans]]
 
 proc connect_tie {prefix tie loads} {
   set net [odb::dbNet_create $::block ${prefix}${tie}]
@@ -383,8 +407,16 @@ foreach tile $tiles {
   incr clusters
 }
 
-# Supply pins of the new cells
+# Supply pins of the new cells and of the revision cells. The revision cells
+# have been dont_touch since the floorplan, which global_connect skips, so
+# they are released for it.
+foreach inst $revision_cells {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+}
 
 # The tree builder stops on a dont_touch flop (ODB-0370), so the spare flops
 # get dont_touch after the tree (flow/cts_repair.tcl). Their clock input is

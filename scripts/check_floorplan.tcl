@@ -281,6 +281,22 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+proc supplied {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The spare flip-flops get dont_touch once the clock tree is built.
+set tree_built [expr {[info exists ::env(HTD_CHECK_TREE)] && $::env(HTD_CHECK_TREE)}]
+
 set spare_cells 0
 set spare_ties  0
 set logic_cells {}
@@ -313,8 +329,11 @@ foreach inst [$block getInsts] {
     fail "spare $name is [$master getName], not a cluster cell"
     continue
   }
-  if {$role ne "dff" && ![$inst isDoNotTouch]} {
+  if {($role ne "dff" || $tree_built) && ![$inst isDoNotTouch]} {
     fail "spare $name is not dont_touch"
+  }
+  if {![supplied $inst]} {
+    fail "spare $name has a supply pin off VDD or VSS"
   }
   lappend cluster_parts($cluster) [list $role $inst]
 }
@@ -408,6 +427,60 @@ if {[llength $clusters] == 0} {
   }
 }
 
+# Greatest distance from any site of a row, outside the hard blockages, to
+# the nearest complete cluster, sampled every 2 um: where a later repair or
+# ECO could still place a cell
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set site_worst 0.0
+set site_worst_at ""
+set step [expr {round(2.0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach cluster $clusters {
+    if {abs([lindex $cluster 2] - $y) < 2 * $spare_reach * $dbu} {
+      lappend near $cluster
+    }
+  }
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set inside 0
+    foreach area $blocked {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set nearest 1e12
+    foreach cluster $near {
+      set distance [expr {hypot($x - [lindex $cluster 1], $y - [lindex $cluster 2])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $site_worst} {
+      set site_worst $nearest
+      set site_worst_at [format "(%.1f, %.1f)" [um $x] [um $y]]
+    }
+  }
+}
+set site_worst [um $site_worst]
+puts [format "greatest distance from a row site to a spare cluster %.1f um, at %s um" $site_worst $site_worst_at]
+if {$site_worst > $spare_reach} {
+  fail [format "the row site at %s um is %.1f um from the nearest spare cluster, %.0f um allowed" \
+    $site_worst_at $site_worst $spare_reach]
+}
+
 # Revision bits: a tie-high and a tie-low cell side by side, both dont_touch,
 # exactly one of them driving the bit
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -425,6 +498,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
   if {![$high isDoNotTouch] || ![$low isDoNotTouch]} {
     fail "revision bit $bit: tie cells are not dont_touch"
+  }
+  if {![supplied $high] || ![supplied $low]} {
+    fail "revision bit $bit: a tie cell has a supply pin off VDD or VSS"
   }
   set drivers [expr {([[$high findITerm L_HI] getNet] ne "NULL") + ([[$low findITerm L_LO] getNet] ne "NULL")}]
   if {$drivers != 1} {

@@ -3,10 +3,9 @@
 # =============================================================================
 
 # Deliberate bad input: the cluster nearest the middle of the upper band is
-# removed, a
-# cell of another is moved into LIB's halo, an input of a third is cut from
-# its tie, and revision bit 3's tie-low cell is moved off its pair.
-# check_floorplan must fail on each.
+# removed, a cell of another is moved into LIB's halo, an input of a third is
+# cut from its tie, revision bit 3's tie-low cell is moved off its pair, and
+# bit 5's tie-high cell is taken off VDD. check_floorplan must fail on each.
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
@@ -62,6 +61,12 @@ $mux setDoNotTouch 0
 set low [$block findInst u_rev.u_bit3.tie_lo]
 $low setPlacementStatus PLACED
 $low setLocation [expr {[[$low getBBox] xMin] + round(20 * $dbu)}] [[$low getBBox] yMin]
+
+# Revision cell off the supply
+set high [$block findInst u_rev.u_bit5.tie_hi]
+$high setDoNotTouch 0
+[$high findITerm VDD] disconnect
+$high setDoNotTouch 1
 
 puts "removed $removed, moved ${moved}_inv_a, cut ${cut}_mux2/S"
 write_db $::env(HTD_CHECK_ODB)

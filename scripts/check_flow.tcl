@@ -57,10 +57,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Clock pins tied low by a tie cell are constant, as on the spare
+# flip-flops (flow/spares.tcl), and are left out of the pins with no clock.
+set tied_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]} {
+    dict set tied_clocks [string map {\\ ""} "[$inst getName]/CLK"] 1
+  }
+}
+
 set setup_log $report_dir/check_setup.txt
 tee -file $setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 set unexplained 0
 set skipped 0
+set tied 0
 foreach line [split [captured $setup_log] "\n"] {
   set item [string trim $line]
   if {$item eq "" || [string match "Warning: There are *" $item]} {
@@ -70,12 +85,16 @@ foreach line [split [captured $setup_log] "\n"] {
     incr skipped
     continue
   }
+  if {[dict exists $tied_clocks [string map {\\ ""} $item]]} {
+    incr tied
+    continue
+  }
   incr unexplained
   if {$unexplained <= 20} {
     fail "check_setup: $item"
   }
 }
-puts "check_setup: $unexplained items, $skipped floating scan inputs left out"
+puts "check_setup: $unexplained items, $skipped floating scan inputs and $tied tied clock pins left out"
 if {$unexplained > 20} {
   fail "check_setup: [expr {$unexplained - 20}] more items in $setup_log"
 }

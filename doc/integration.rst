@@ -342,8 +342,10 @@ BYPASS      0b1111 BYPASS         1
 others             BYPASS         1
 =========== ====== ============== =======================================
 
-The manufacturer field of IDCODE is zero, a constant of the frozen RTL, and
-is left to the chip integrator.
+The manufacturer field of IDCODE is zero, a constant of the RTL, and is
+left to the chip integrator. The version field (bits [31:28]) is the low
+four bits of the revision, which is set in metal (section 10.2), so the
+chip's BSDL file must follow the block's revision.
 
 8.2 Scan
 --------
@@ -411,7 +413,94 @@ see the following.
   bounded by exceptions inside the block and have no arcs in the model.
 - The chip applies its own clock uncertainty and derates at the ports.
 
-10 Known limitations
+10 ECO readiness
+================
+
+From release 1.5 the base layers hold what a metal-only ECO needs: clusters
+of spare cells over all the logic, and revision cells that set the ID
+register's revision and the IDCODE's version in metal. The specification
+derives both (sections 8.7 and 8.8). The figures are run r21's.
+
+10.1 Spare clusters
+-------------------
+
+There are 105 clusters on a grid of 14 columns of 211.13 µm and ten rows of
+tiles that follow the bands and macro rows: 84 clusters in the bands, 4 in
+R1 beside and between INV0 to INV2, 10 in R2 and R3 beside the macros and in
+the two channels, and 7 in R4 over STAGE and between CORR3 and COEF3. Every
+logic cell of the final layout lies within 145.2 µm of a complete
+cluster. Each cluster holds the cells below, with every input tied low by
+the cluster's three ``sg13g2_tielo`` cells and every other output open. The
+flip-flop's reset is tied low, so it holds Q at 0, and it is on neither the
+clock tree nor a scan chain.
+
+=================== ======== ===================================
+Cell                Count    Instance names
+=================== ======== ===================================
+``sg13g2_nand2_1``  2        ``spare_xCC_yRR_nand2_a``, ``_b``
+``sg13g2_nor2_1``   2        ``spare_xCC_yRR_nor2_a``, ``_b``
+``sg13g2_inv_1``    1        ``spare_xCC_yRR_inv_a``
+``sg13g2_inv_4``    1        ``spare_xCC_yRR_inv_b``
+``sg13g2_a21oi_1``  1        ``spare_xCC_yRR_aoi21``
+``sg13g2_mux2_1``   1        ``spare_xCC_yRR_mux2``
+``sg13g2_buf_2``    1        ``spare_xCC_yRR_buf``
+``sg13g2_dfrbp_1``  1        ``spare_xCC_yRR_dff``
+``sg13g2_tielo``    3        ``spare_xCC_yRR_tie_a`` to ``_c``
+=================== ======== ===================================
+
+CC is the tile's column, 00 to 13 from the west, and RR its row, 00 to 09
+from the south. The tie nets carry the tie cells' names. In OpenROAD,
+``get_cells spare_*`` finds every spare and ``get_cells spare_x05_y07_*``
+one cluster; the final DEF gives their places. Every spare is FIRM and
+dont_touch.
+
+An ECO that uses a spare works on the routed database in this order
+(the sign-off command's help on closing, section "ECOs", gives the routing
+commands):
+
+1. Clear dont_touch on the spares it uses, because OpenROAD refuses to
+   connect or disconnect a pin of a dont_touch cell (ODB-0369, ODB-0370).
+2. Disconnect their inputs from the tie nets and connect the new nets.
+   A tie cell left with no load may stay.
+3. Run ``global_connect``, which skips dont_touch cells, and set dont_touch
+   again.
+4. Destroy the wires of every net that changed and route them again
+   (``global_route -start_incremental`` and ``-end_incremental``, then
+   ``detailed_route``).
+
+Every pin of every spare has a router access point in the routed database
+(``scripts/check_spare_access.tcl``, run by ``make signoff``). A flip-flop
+taken into use needs its clock from a leaf of the tree and its reset from
+the core reset, since a cluster has no tie-high, and it stays outside scan.
+
+A metal-only ECO may change the wiring on Metal1 to Metal5 and the vias
+Via1 to Via4. It must not move or change any cell, and must keep the Metal1
+rails, the Metal5 straps and the TopMetal1 and TopMetal2 grid, so the pins
+and the abstract stay as they are. Keeping the reroute to the lower metals
+changes fewer masks. The changed netlist then needs new timing models, and
+a sign-off run whose ``[frozen]`` table lists the changed spares and
+revision cells under ``except``.
+
+10.2 Revision
+-------------
+
+The ID register reads 0x485444 followed by the revision, and the IDCODE's
+version is the revision's low four bits. At release the revision is 0x01,
+so the ID register reads 0x48544401 and the IDCODE 0x14854001. Each bit is
+a pair of tie cells, ``u_rev.u_bitN.tie_hi`` and ``u_rev.u_bitN.tie_lo``,
+side by side and dont_touch, one of which drives the bit's net
+``u_rev.u_bitN.q``.
+
+To set another revision, each bit that changes has its net moved from the
+output of one cell of its pair (``L_HI`` of ``tie_hi`` for 1, ``L_LO`` of
+``tie_lo`` for 0) to the other's, with dont_touch cleared around the edit
+as in 10.1. The net's wires are destroyed and routed again. No cell and no
+other net changes. The RTL of the new revision swaps the bit's module in
+``rtl/htd_revision.sv``, so that sign-off's RTL and equivalence checks see
+the same value. JTAG gives the version four bits, so revisions 16 apart
+share an IDCODE, and only the ID register tells them apart.
+
+11 Known limitations
 ====================
 
 The block is signed off at release 1.4 (run r20), with an empty pending

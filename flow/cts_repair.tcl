@@ -9,10 +9,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # built: set before it, they would stop the tree builder (ODB-0370).
 set spare_flops [get_cells -quiet spare_*_dff]
 if {[llength $spare_flops] == 0} {
-  utl::error FLW 971 "no spare flip-flop found"
+  utl::error FLW 1012 "no spare flip-flop found"
 }
 set_dont_touch $spare_flops
-utl::info FLW 972 "dont_touch on [llength $spare_flops] spare flip-flops"
+utl::info FLW 1013 "dont_touch on [llength $spare_flops] spare flip-flops"
 
 set branch_buffer sg13g2_buf_8
 set leaf_buffer   sg13g2_buf_4

@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $revision_cells] != 16} {
-  utl::error FLW 960 "[llength $revision_cells] revision cells found, 16 expected"
+  utl::error FLW 1001 "[llength $revision_cells] revision cells found, 16 expected"
 }
 set_dont_touch [get_cells $revision_cells]
-utl::info FLW 961 "dont_touch on [llength $revision_cells] revision cells"
+utl::info FLW 1002 "dont_touch on [llength $revision_cells] revision cells"

@@ -91,7 +91,7 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 if {[llength $macro_spans] == 0} {
-  utl::error FLW 962 "no placed macro found"
+  utl::error FLW 1003 "no placed macro found"
 }
 
 # Bands: the spans of y that no macro reaches. The grid's rows of tiles
@@ -242,7 +242,7 @@ proc nearest_spot {box cx cy width height} {
 proc master_width {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
-    utl::error FLW 963 "no master $name"
+    utl::error FLW 1004 "no master $name"
   }
   return [um [$master getWidth]]
 }
@@ -272,7 +272,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
   }
   if {$hi eq "" || $lo eq ""} {
-    utl::error FLW 964 "revision bit $bit has no pair of tie cells"
+    utl::error FLW 1005 "revision bit $bit has no pair of tie cells"
   }
   set driver [expr {[[$hi findITerm L_HI] getNet] ne "NULL" ? $hi : $lo}]
   set box [$driver getBBox]
@@ -287,7 +287,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set reach [expr {2 * $reach}]
   }
   if {$spot eq ""} {
-    utl::error FLW 965 "no legal spot for revision bit $bit"
+    utl::error FLW 1006 "no legal spot for revision bit $bit"
   }
   lassign $spot x y
   place_cell $hi $x $y
@@ -295,7 +295,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend revision_cells $hi $lo
   incr revision_pairs
 }
-utl::info FLW 966 "$revision_pairs revision pairs placed side by side"
+utl::info FLW 1007 "$revision_pairs revision pairs placed side by side"
 
 # -----------------------------------------------------------------------------
 # Spare clusters
@@ -355,7 +355,7 @@ foreach span $spans {
     incr tile_row
   }
 }
-utl::info FLW 967 [format "spare grid: %d columns of %.2f um, %d rows of at most %.2f um over %d bands and macro rows" \
+utl::info FLW 1008 [format "spare grid: %d columns of %.2f um, %d rows of at most %.2f um over %d bands and macro rows" \
   $columns $tile_w $tile_row $tile_h_max [llength $spans]]
 
 proc connect_tie {prefix tie loads} {
@@ -401,7 +401,7 @@ foreach tile $tiles {
   foreach {tie loads} $tie_loads {
     set pins [connect_tie $prefix $tie $loads]
     if {$pins > 9} {
-      utl::error FLW 969 "tie net ${prefix}${tie} has [expr {$pins - 1}] loads"
+      utl::error FLW 1010 "tie net ${prefix}${tie} has [expr {$pins - 1}] loads"
     }
   }
   incr clusters
@@ -423,5 +423,5 @@ foreach inst $revision_cells {
 # tied, so the tree never reaches them.
 set_dont_touch [get_cells $spare_names]
 set cells [expr {[llength $spare_names] + [llength $flop_names]}]
-utl::info FLW 970 [format "%d spare clusters, %d cells (%d flip-flops), %.2f x %.2f um each" \
+utl::info FLW 1011 [format "%d spare clusters, %d cells (%d flip-flops), %.2f x %.2f um each" \
   $clusters $cells [llength $flop_names] $cluster_width $cluster_height]

@@ -57,9 +57,11 @@ foreach iterm $pins {
   }
 }
 
-# Open pins, on probe nets
+# Open pins, on probe nets. The cells are dont_touch, which refuses a new
+# connection, so the flag is cleared in this session.
 set probe 0
 foreach iterm $open_pins {
+  [$iterm getInst] setDoNotTouch 0
   $iterm connect [odb::dbNet_create $block access_probe_[incr probe]]
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -33,9 +33,9 @@ set copy [odb::dbInst_create $block $master $name]
 $copy setOrient $orient
 $copy setLocation [$box xMin] [$box yMin]
 $copy setPlacementStatus FIRM
-$copy setDoNotTouch 1
 foreach pin {A0 A1 S} {
   [$copy findITerm $pin] connect $tie
 }
+$copy setDoNotTouch 1
 puts "made $name again"
 write_db $::env(HTD_FAULT_ODB)

@@ -449,7 +449,8 @@ Cell                Count    Instance names
 =================== ======== ===================================
 
 CC is the tile's column, 00 to 13 from the west, and RR its row, 00 to 09
-from the south. The tie nets carry the tie cells' names. In OpenROAD,
+from the south. The tie cells ``tie_a`` to ``tie_c`` drive the nets
+``spare_xCC_yRR_low_a`` to ``low_c``. In OpenROAD,
 ``get_cells spare_*`` finds every spare and ``get_cells spare_x05_y07_*``
 one cluster; the final DEF gives their places. Every spare is FIRM and
 dont_touch.

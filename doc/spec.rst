@@ -759,7 +759,7 @@ fanout limit, so three is the fewest. All outputs other than the ties' are
 left open. A cluster has no tie-high cell.
 
 ============= ================== ===== ======== ===================================
-Role          Cell               Count Tie net  Use
+Role          Cell               Count Tie cell Use
 ============= ================== ===== ======== ===================================
 nand2_a, _b   ``sg13g2_nand2_1`` 2     tie_a    logic fix
 nor2_a, _b    ``sg13g2_nor2_1``  2     tie_a    logic fix
@@ -821,7 +821,8 @@ stays outside scan.
 
 Every spare cell is named ``spare_xCC_yRR_ROLE``, with the tile's column CC
 (00 to 13 from the west) and row RR (00 to 09 from the south, R4 first), and
-each tie net has the name of its tie cell. An ECO script or a ``[frozen]``
+each tie cell ``tie_a`` to ``tie_c`` drives the net ``spare_xCC_yRR_low_a``
+to ``low_c``. An ECO script or a ``[frozen]``
 ``except`` finds them by the prefix ``spare_``. The floorplan check
 (``scripts/check_floorplan.tcl``) counts the complete clusters, gives both
 distances above and fails when either exceeds 150 µm, or on a spare over a

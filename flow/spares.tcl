@@ -358,8 +358,10 @@ foreach span $spans {
 utl::info FLW 1008 [format "spare grid: %d columns of %.2f um, %d rows of at most %.2f um over %d bands and macro rows" \
   $columns $tile_w $tile_row $tile_h_max [llength $spans]]
 
+# A net may not share its name with a cell in the netlist, so tie_a drives
+# the net low_a.
 proc connect_tie {prefix tie loads} {
-  set net [odb::dbNet_create $::block ${prefix}${tie}]
+  set net [odb::dbNet_create $::block ${prefix}[string map {tie_ low_} $tie]]
   [[$::block findInst ${prefix}${tie}] findITerm L_LO] connect $net
   foreach role $loads {
     set inst [$::block findInst ${prefix}${role}]
@@ -401,7 +403,7 @@ foreach tile $tiles {
   foreach {tie loads} $tie_loads {
     set pins [connect_tie $prefix $tie $loads]
     if {$pins > 9} {
-      utl::error FLW 1010 "tie net ${prefix}${tie} has [expr {$pins - 1}] loads"
+      utl::error FLW 1010 "tie cell ${prefix}${tie} has [expr {$pins - 1}] loads"
     }
   }
   incr clusters

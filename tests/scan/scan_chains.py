@@ -14,6 +14,7 @@ import sys
 CHAIN_COUNT = 8
 X = 2
 MARGIN = 64
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 WALK = [0] * 8 + [1] * 8 + [0, 1] * 8 + [0, 0, 1, 1] * 4 + ([1] + [0] * 15) * 2 + ([0] + [1] * 15) * 2
 
 
@@ -744,9 +745,16 @@ def prepare(args):
 
     clk_flops = 0
     off_chain = 0
+    tied_clock = 0
     misplaced = {}
     for instance, (master, name, kind, pins) in enumerate(design.instances):
         if kind != "flop":
+            continue
+        # spare flip-flops sit off the chains with their clock tied low
+        clock_drivers = design.drivers.get(design.pin_net(instance, "CLK"), [])
+        if instance not in on_chain and len(clock_drivers) == 1 and clock_drivers[0][0] != "port" \
+                and design.instances[clock_drivers[0][0]][0] in TIE_CELLS:
+            tied_clock += 1
             continue
         port, parity, _ = design.driving_port(design.pin_net(instance, "CLK"))
         if port == "clk":
@@ -919,11 +927,13 @@ def prepare(args):
         "problems": problems,
         "clk_flops": clk_flops,
         "off_chain": off_chain,
+        "tied_clock": tied_clock,
         "masked_flops": len(masked),
         "memory_capture_flops": len(direct),
     }
     (output / "expected.json").write_text(json.dumps(summary))
-    print(f"scan_chains: {len(design.instances)} cells, {clk_flops} flip-flops on clk, {off_chain} off the chains")
+    print(f"scan_chains: {len(design.instances)} cells, {clk_flops} flip-flops on clk, {off_chain} off the chains, "
+          f"{tied_clock} spare flip-flops with their clock tied")
     print(f"scan_chains: lengths {lengths}, {len(vectors)} cycles, captures at {captures}")
     print(f"scan_chains: {len(masked)} captured bits masked as memory outputs, {len(problems)} problems")
     for problem in problems[:20]:

@@ -10,22 +10,22 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r18, 83,158 placed standard cells besides
-filler at 52.6% utilization. Signals route on Metal2 to Metal5, and the power grid uses
-Metal1 and Metal5 to TopMetal2 over the whole core. The pixel stream enters
-on the west edge, scores leave on the east edge, and the test access port
-and scan ports sit on the south edge. The ports and their protocols are
-given in the interface document (htd block: interfaces), and the grid is
-derived in the specification (htd block: specification), section 8.
+SRAMs in four rows and, in run r21b (release 1.5), 84,077 placed standard
+cells besides filler at 52.7% utilization, among them 1,365 spare and tie
+cells for metal-only ECOs (section 10). Signals route on Metal2 to Metal5,
+and the power grid uses Metal1 and Metal5 to TopMetal2 over the whole core.
+The pixel stream enters on the west edge, scores leave on the east edge,
+and the test access port and scan ports sit on the south edge. The ports
+and their protocols are given in the interface document (htd block:
+interfaces), and the grid is derived in the specification (htd block:
+specification), section 8.
 
-Figures that a later run can change are given for run r18b, the clean
-rebuild of release 1.3, unless another run is named with them; the
-committed abstract and timing models are that layout's. The abstract, and
-with it every pin and supply pin position, is the same as in runs r14 to
-r17. The block is signed off at release 1.4 (Run r20: release 1.4, current
-density and the kit's extra DRC rules), whose clean rebuild of the same
-layout gave every figure of r18b that its sign-off records, the same views
-and the same layout picture.
+The block is signed off at release 1.5 (run r21b). Its abstract, and with
+it every pin and supply pin position, is the same as in runs r14 to r20,
+and the committed timing models are r21b's. Figures of sections 2 to 8
+that a later run can change are given for run r18b, the layout of releases
+1.3 and 1.4, unless another run is named with them; sections 9 to 11 give
+r21b's.
 
 2 Outline
 =========
@@ -389,15 +389,17 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r18b's sign-off run
-in func mode at each corner is given below.
+corner pairs them with −40 °C cells. The worst slack of r21b's sign-off run
+in func mode at each corner is given below, the layout of the committed
+timing models (release 1.4, run r20: +0.276, +1.885 and +2.612 ns setup;
++0.061, +0.034 and +0.018 ns hold).
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.276          +0.061
-Typical     +1.885          +0.034
-Fast        +2.612          +0.018
+Slow        +0.294          +0.049
+Typical     +2.109          +0.040
+Fast        +2.760          +0.032
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -419,7 +421,7 @@ see the following.
 From release 1.5 the base layers hold what a metal-only ECO needs: clusters
 of spare cells over all the logic, and revision cells that set the ID
 register's revision and the IDCODE's version in metal. The specification
-derives both (sections 8.7 and 8.8). The figures are run r21's.
+derives both (sections 8.7 and 8.8). The figures are run r21's, which r21b repeated.
 
 10.1 Spare clusters
 -------------------
@@ -504,17 +506,18 @@ share an IDCODE, and only the ID register tells them apart.
 11 Known limitations
 ====================
 
-The block is signed off at release 1.4 (run r20), with an empty pending
+The block is signed off at release 1.5 (run r21b), with an empty pending
 list. The points below remain for the chip team.
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
-closed since r14. The worst SRAM output in r18b (``u_inv1`` ``A_DOUT[32]``)
-carries 56.28 fF against its 64 fF limit at the slow corner. The setup
-margin at the slow corner is 0.276 ns and the hold margin at the fast corner
-0.018 ns (r18b and r20), both inside the block. The kit's 272 extra DRC
-rules ran to their end on r18b's GDS, of the same layout as release 1.4,
-with no marker (run r20, section 3); r20's own GDS was not run through
-them. The density checks were not run, and dynamic IR drop was not
-analysed. Current density
-is within the kit's limits at 1.25 times the virus's power (4.4). The access to the
-VSS pins (4.1) is not an item of the pending list.
+closed since r14. The worst SRAM output in r21b (``u_lib`` ``A_DOUT[19]``)
+carries 56.39 fF against its 64 fF limit at the slow corner. The setup
+margin at the slow corner is 0.294 ns and the hold margin at the fast corner
+0.032 ns (r21b), both inside the block. The kit's 272 extra DRC rules ran
+to their end on r18b's GDS, the layout of release 1.4, with no marker (run
+r20, section 3); release 1.5's GDS was not run through them. The density
+checks were not run, and dynamic IR drop was not analysed. Current density
+is within the kit's limits at 1.25 times the virus's power (4.4, r18b; 0.457
+of the limit at worst in r21b). No metal-only ECO has been routed on the
+final database. The access to the VSS pins (4.1) is not an item of the
+pending list.

@@ -48,7 +48,7 @@ Pixel period, sustained          480 cycles (520 max)    9
 Filter update, strip end to live 276,460 cycles (max)    9
 Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
-Standard cells, synthesized      61,221 (31,000 planned) 5
+Standard cells, synthesized      63,572 (31,000 planned) 5
 Core                             2,820 × 1,860 µm        8
 Static IR limit at virus power   1.6% of 1.20 V          8.4
 ================================ ======================= =========
@@ -246,7 +246,10 @@ Each unit is one module, or a small set, with the prefix ``htd_``. The table
 gives each unit's macros, the cells planned for it, and the cells of its
 first synthesis (each unit mapped alone, ABC buffers excluded, from the flow's
 unit report). The flat netlist that the flow places is optimized across unit
-boundaries and has 61,221 cells and 9,568 flip-flops.
+boundaries. In release 1.5 (run r21b's synthesis) it has 63,572 cells and
+9,950 flip-flops, against 61,221 and 9,568 at the first synthesis; the
+spare cells of section 8.7 are added after placement and are in neither
+figure.
 
 =========== =========================== ==================== ======= ========
 Unit        Modules                     Macros               Planned Measured
@@ -739,7 +742,8 @@ The highest ratio, 0.45, is inside a cell's own supply finger, and the
 grid's highest is the south TopMetal2 pin at 0.29. If the cut values were
 instead read per µm² of cut area, the rail stacks' Via1 to Via4 arrays
 (14 cuts of 0.19 µm, 0.218 mA at 1.25 times the virus) would reach 1.08 of
-that reading, and TopVia1 0.64. The kit's values rise with the cut's size
+that reading, and TopVia1 0.64 (run r20; in run r21b, release 1.5, 1.232
+on Via1 to Via4). The kit's values rise with the cut's size
 as limits per cut do (0.4, 1.4 and 10 mA for cuts of 0.036, 0.18 and
 0.81 µm²), which is why the check reads them per cut. The sign-off
 command's help on closing (topic ``closing``, section "Power (every kit)")

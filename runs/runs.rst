@@ -113,5 +113,16 @@ r20   a22f3ed    clean        +0.276   0         +0.018   0         0    52.6%, 
                  make signoff                                            mm² core     from an empty folder; SIGNOFF
                  and release                                                          PASS from make signoff and
                  run                                                                  --release; release 1.4
+r21   bace5fb    spare        +0.294   0         +0.032   0         0    52.7%, 5.77  105 spare clusters and
+      to 4d0041e clusters and                                            mm² core     revision pairs; revision
+      (working   revision                                                             cells unpowered, tie nets
+      tree)      cells, make                                                          named as their cells, tied
+                 eco, views,                                                          clocks in check_flow: all
+                 sign-off                                                             fixed before r21b
+r21b  b7f0c9d    clean        +0.294   0         +0.032   0         0    52.7%, 5.77  r21 repeated; SIGNOFF PASS;
+                 make signoff                                            mm² core     scan test fixed for the
+                 with spares                                                          tied spare flops (6584c83),
+                                                                                      whose --release run on
+                                                                                      r21b passed
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -8,10 +8,9 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r18_routed.png)
+![Routed layout](runs/img/r21_routed.png)
 
-The routed layout above (run r18b, release 1.3; run r20's rebuild for
-release 1.4 gives the same picture byte for byte) shows the four macro rows:
+The routed layout above (run r21b, release 1.5) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -19,71 +18,60 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.4 (tag `v1.4`; code, flow and
-views of commit a22f3ed).
-Run r20 (runs/r20_power_integrity.rst, section 4) is one uninterrupted
-`make signoff NUM_CORES=12` of commit a22f3ed from an empty build folder,
-with nothing done by hand. Its sign-off run gave SIGNOFF PASS, and `signoff
-run signoff/htd.toml --release`, run afterwards on the same database, gave
-SIGNOFF PASS as well. The project's own checks, the new current-density
-check among them, passed on the same netlist and layout. The layout is
-release 1.3's: every figure that sign-off records, the four committed views
-and the layout picture equal run r18b's. The commits after a22f3ed up to
-the tag change only documents and run records.
+The block is **signed off** at release 1.5 (code, flow and views of
+commit 6584c83). Release 1.5 prepares the block for metal-only
+ECOs: 105 clusters of spare cells stand in the base layers over all the
+logic, and the revision that the ID register and the IDCODE report is set
+by tie-cell pairs that a change of Metal1 to Metal5 alone can rewire
+(specification, sections 8.7 and 8.8; integration notes, section 10). No
+target and no function changed: the ID register and IDCODE keep
+0x48544401 and 0x14854001.
 
-Release 1.4 adds the power-integrity hand-off around that layout: the
-supply grid's current density at 1.25 times the virus's power (worst ratio
-0.45 of the kit's limit), the hot-spot stage shown to work on two planted
-regions (run r19) after its test found and fixed two defects, the kit's 272
-extra DRC rules run to their end with no marker (on r18b's GDS of the same
-layout), and the equivalence proofs
-of release 1.3's RTL change as a make target in CI.
+Run r21b (runs/r21_eco_readiness.rst) is one `make signoff
+NUM_CORES=12` of commit b7f0c9d from an empty build folder. Its sign-off
+run gave SIGNOFF PASS, with the committed views rebuilt exactly. Its scan
+test then failed on the spare flip-flops, which sit off the chains by
+design, so commit 6584c83 changed that test alone, and `make signoff
+NUM_CORES=12` of 6584c83 ran again in the same build folder, where no
+stage was out of date: the project's own checks passed, but its sign-off
+run was stopped for lack of memory beside `signoff run signoff/htd.toml
+--release` on the same database, which gave SIGNOFF PASS. The commits after 6584c83 up to the tag change only
+documents and run records.
 
-Release 1.3 (commit 596542c) fixed at their cause the paths that bound
-release 1.2: the library's zero flag gated all 64 LIB read bits ahead of the sample
-converters (design review finding P2), and with that fixed, three prefix
-computations that synthesis had mapped to ripple chains (the converter's
-negation and leading-one search, finding P3, and the FMA's rounding
-increment, finding P4) and the inversion's elimination test. The slow-corner
-setup margin went from +0.069 ns to +0.276 ns, with the same function at
-every port (bench, an exhaustive converter test, a directed FMA test and
-equivalence proofs of the rewritten logic, in the record's section 2).
-Releases 1.2 (tag `v1.2`, run r17) and 1.3 (tag `v1.3`, run r18b) stay
-signed off at their own figures.
-
-The RTL changed three times since its freeze at d931a49: commit c04947a
-stores two entries of INV's coefficient queue, the only ones that any input
-can fill (design review finding T1), commit ee6aa3d converts each LIB lane's
-sample with its own converter (finding P1, from run r15's timing report),
-and release 1.3 applies the changes above (findings P2 to P4, from runs r16
-and r18). The design is one flat level, so there is no hierarchy to time
-flat.
+The design is one flat level, so there is no hierarchy to time flat. The
+RTL changed four times since its freeze at d931a49: commit c04947a (INV's
+coefficient queue, design review finding T1), commit ee6aa3d (a converter
+for each LIB lane, P1), release 1.3 (findings P2 to P4), and release 1.5,
+whose revision wrapper `htd_revision` feeds the ID register's bits [7:0]
+and the IDCODE's bits [31:28] (proved equal to release 1.4's read paths).
 
 The table gives each target of the specification against what has been
 measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.276 ns, TNS 0; typical +1.885 ns, fast +2.612 ns; shift +4.950 ns slow | r20 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.034 ns typical, +0.018 ns fast, in every mode | r20 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r20 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r20, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.294 ns, TNS 0; typical +2.109 ns, fast +2.760 ns; shift +5.579 ns slow | r21b sign-off |
+| Hold, every corner | slack ≥ 0 | +0.049 ns slow, +0.040 ns typical, +0.032 ns fast, in every mode | r21b sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r21b sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r21b, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.6% routed | r20 |
-| Placed cells | about 31,000 (estimate) | 63,335 logic cells synthesized (flat), 83,158 placed with tree, repair and diodes, see the specification, section 5 | r20 sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.90 mV (0.57%), VSS 6.36 mV (0.53%) at the virus run's power (typical corner), so about 0.72% and 0.66% at 1.25 times; no hot spot | r20 sign-off |
-| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.450 of the limit, in a cell's 0.26 µm Metal1 supply finger; grid: Metal1 rails 0.282, TopMetal2 south pin 0.289 (46.2 mA), TopVia1 0.112, Via1 to Via4 0.039; specification, section 8.6 | r20, `make current-density` |
-| Idle standard-cell power | ≤ 15% of sustained | 6.8 mW against 116.5 mW of standard-cell power, 5.8% | r20, `tests/power` |
-| Virus power | above sustained | 134.4 mW against 116.5 mW, 1.154 times | r20, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); the kit's 272 extra rules all ran to their end with 0 markers on r18b's GDS of the same layout; routing check clean; LVS clean | r20 sign-off; extra rules r20, section 3 |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.7% routed | r21b |
+| Placed cells | about 31,000 (estimate) | 63,530 logic cells synthesized (flat, sign-off's count), 84,077 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r21b sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.98 mV (0.58%), VSS 6.73 mV (0.56%) at the virus run's power (typical corner), so about 0.73% and 0.70% at 1.25 times; no hot spot | r21b sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.457 of the limit, on a VSS Metal1 rail; TopMetal2 south pin 0.284 (45.4 mA), TopVia1 0.111; specification, section 8.6 | r21b, `make current-density` |
+| Idle standard-cell power | ≤ 15% of sustained | 6.1% of sustained (6.92 of 114.26 mW, standard cells) | r21b, `tests/power` |
+| Virus power | above sustained | 1.152 times sustained (131.68 of 114.26 mW, standard cells) | r21b, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r21b sign-off |
+| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,572, and 315 tie cells (2.15% with them) | r21b, floorplan check |
 
 ## Sign-off
 
-The sign-off run of run r20's `make signoff` (`signoff run
-signoff/htd.toml --record`, figures in `runs/signoff.csv`, which it left
-unchanged since every figure equals r18b's) gave SIGNOFF PASS with these
-results by check.
+The sign-off run of run r21b's `make signoff` (`signoff run
+signoff/htd.toml --record`, commit b7f0c9d from an empty folder, figures in
+`runs/signoff.csv`) gave SIGNOFF PASS with these results by check. The
+`--release` run of commit 6584c83 on the same database gave the same
+verdicts and figures.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -93,11 +81,11 @@ results by check.
 | mutants | pass | 26 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 18 of 18 items |
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
-| power | pass | 176.9 mW in the virus window (typical corner), 100% of 274,019 pins annotated |
-| ir | pass | 0.57% on VDD, 0.53% on VSS (limit 1.6%) |
-| drc, lvs | pass | kit deck clean (590 rules; the extra rules ran separately, run r20, section 3); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.276 ns and hold +0.018 ns at worst |
-| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[21]` 0.542 ns against 0.595 ns, SRAM output `u_inv1.u_macro/A_DOUT[32]` 56.28 fF against 64 fF, fanout 4 against 8 |
+| power | pass | 174.3 mW in the virus window (typical corner), 100% of 275,827 pins annotated |
+| ir | pass | 0.58% on VDD, 0.56% on VSS (limit 1.6%) |
+| drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.294 ns and hold +0.032 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_inv1.u_macro/A_DIN[60]` 0.503 ns against 0.595 ns, SRAM output `u_lib.u_macro/A_DOUT[19]` 56.39 fF against 64 fF, fanout 8 against 8 (`place27912/X`) |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
 | goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
 | record | written | 22 figures |
@@ -107,39 +95,66 @@ sign-off report:
 
 | Mode | Corner | Setup | Worst setup path | Hold |
 |---|---|---|---|---|
-| func, mbist | slow | +0.276 | `u_score.coef_ready` to `u_inv.inv_addr[27]` | +0.061 |
-| func, mbist | typ | +1.885 | `out_ready` to `u_egress.out_data[21]` | +0.034 |
-| func, mbist | fast | +2.612 | `out_ready` to `u_egress.out_data[21]` | +0.018 |
-| shift | slow | +4.950 | `rst_n` to `ANTENNA_40/A` | +0.061 |
-| shift | typ | +6.376 | as shift slow | +0.034 |
-| shift | fast | +7.153 | as shift slow | +0.018 |
+| func, mbist | slow | +0.294 | `in_data[59]` to `u_ingest.reg_rd_tag[5]` | +0.049 |
+| func, mbist | typ | +2.109 | `out_ready` to `u_egress.skid_last` | +0.040 |
+| func, mbist | fast | +2.760 | `out_ready` to `u_egress.skid_last` | +0.032 |
+| shift | slow | +5.579 | `rst_n` to `ANTENNA_144/A` | +0.049 |
+| shift | typ | +6.628 | as shift slow | +0.040 |
+| shift | fast | +7.227 | as shift slow | +0.032 |
 
-TNS is 0 in every mode and corner. The worst hold path at every corner
-ends at an SRAM data input, `u_inv3.u_macro/A_DIN[25]`. Output setup is
-+2.473 ns at `out_valid` (slow), output hold +0.215 ns at `in_ready`
-(fast). The shift mode's worst setup path ends at an antenna diode's pin on
-the reset net, which sign-off times as an endpoint.
+TNS is 0 in every mode and corner. The worst hold path at the slow and
+typical corners ends at an SRAM data input, `u_inv3.u_macro/A_DIN[10]`,
+and at the fast corner at a scan input, `u_corr.normalized[31]/SCD`.
+Output setup is +2.591 ns at `out_data[21]` (slow), output hold +0.227 ns
+at `out_data[8]` (fast). The shift mode's worst setup path ends at an
+antenna diode's pin on the reset net, which sign-off times as an endpoint.
 
 The project's own checks ran on the same final netlist and layout, in
-run r20's `make signoff`, except where the row names another run.
+the second `make signoff` of run r21b (commit 6584c83, no stage rebuilt),
+except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures (r20) |
-| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: five runs, the planted faults reported with macro and address (r20) |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: no unknown control output in 1,095 cycles, `in_ready` at edge 516 (r20) |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of pins annotated (r20) |
-| Utilization and floorplan | floorplan check on the final database | 52.6% (53 ± 3% allowed), floorplan targets met (r20) |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r18_ir.png` (r20's is the same map): worst VDD 6.90 mV at (527, 798) µm, VSS 6.36 mV at (508, 801) µm, no region over the 19.2 mV criterion (r20) |
-| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.450 of the limit (a cell's Metal1 supply finger), 0.289 at the TopMetal2 pins, pins carry 147.38 mA against 147.50 mA from the power (r20) |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` (r20) |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
+| MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: 5 runs; all 15 macros clean twice, the inverted compare fails all 15, a stuck-at-1 (macro 13, word 333, bit 11) and a stuck-at-0 (macro 0, word 77, bit 5) found |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,095 cycles checked, 0 unknown, `in_ready` high 516 edges after each release, IDCODE 0x14854001 read at power-on |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.152 times sustained, 100.0% of the pins annotated |
+| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.7% (53 ± 3% allowed), 105 complete clusters, 145.2 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
+| Access points of spare and revision pins | `make check-spare-access` | pass: 3,586 pins of 1,365 spare and 16 revision cells, 1,163 of them open |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r21_ir.png`: worst VDD 6.98 mV at (702, 798) µm, VSS 6.73 mV at (665, 794) µm, no region over the 19.2 mV criterion |
+| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.457 of the limit (a VSS Metal1 rail), 0.284 at the TopMetal2 pins, pins carry 145.21 mA against 145.00 mA from the power |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` |
 | LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (in CI) |
 | FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (in CI) |
-| Equivalence of release 1.3's RTL change | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points) and the elimination test (14,922 points) equal the earlier RTL (in CI) |
+| Equivalence of RTL changes | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points), the elimination test (14,922), the ID register (634) and the IDCODE (171) equal the earlier RTL (in CI) |
+| Revision rewired | `make -C tests/revision check` | pass: ID 0x48544401 and IDCODE 0x14854001 as built, 0x4854445A and 0xA4854001 with five bits rewired (in CI) |
 | Hot-spot stage on two regions | `make -C tests/hotspot check` | pass: a strap and complete via stacks for each net in each region, 1.64 µm or more to the other net (in CI) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
+
+## Release 1.5
+
+Release 1.5 is the commit tagged `v1.5`, whose code, flow, constraints and
+views are commit 6584c83's. The table compares it with release 1.4, both
+from their sign-off runs (runs/r21_eco_readiness.rst, section 3).
+
+| Figure | Release 1.4 (r20) | Release 1.5 (r21b) |
+|---|---|---|
+| Setup at slow / typical / fast, func | +0.276 / +1.885 / +2.612 ns | +0.294 / +2.109 / +2.760 ns |
+| Hold at slow / typical / fast | +0.061 / +0.034 / +0.018 ns | +0.049 / +0.040 / +0.032 ns |
+| Logic cells / placed cells | 63,335 / 83,158 | 63,530 / 84,077 |
+| Spare cells / their tie cells | none | 1,050 / 315, in 105 clusters |
+| Cell area / utilization | 1,355,139 µm² / 52.6% | 1,361,284 µm² / 52.7% |
+| Power in the virus window / leakage | 176.9 / 0.0227 mW | 174.3 / 0.0226 mW |
+| IR drop VDD / VSS | 6.90 / 6.36 mV | 6.98 / 6.73 mV |
+| Global routing overflow; band A / B Metal2 use | 0; 84.8% / 88.6% | 0; 84.3% / 88.2% |
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff NUM_CORES=12` from an empty build folder, 08:15 to 10:05 UTC | b7f0c9d | sign-off run SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record; the scan test failed on the spare flip-flops, and the MBIST, reset and power tests did not run |
+| `make signoff NUM_CORES=12` in the same build folder, no stage rebuilt | 6584c83 | no verdict: the kernel stopped its sign-off run for lack of memory after 1,215 s, beside the release run below (26 checks had passed); the scan, MBIST, reset and power tests, the IR map, the current-density check and every planted failure passed |
+| `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database | 6584c83 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 
 ## Release 1.4
 
@@ -302,10 +317,13 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-views`, `make check-views-fault` | each view loads in its reader and its pins equal the RTL top's ports; the fault case removes a pin and expects a failure |
 | `make -C tests/model model-test` | the reference model's own test |
 | `make -C tests/conv check`, `make -C tests/fma check` | the LIB converter on every sample and the FMA on directed vectors, against the model; each has a `check-wrong` case |
-| `make -C tests/equiv check` | equivalence proofs of release 1.3's rewritten FMA rounding and elimination test against the earlier RTL (Yosys, under a minute), with a `check-wrong` case |
+| `make -C tests/equiv check` | equivalence proofs of release 1.3's rewritten FMA rounding and elimination test and of release 1.5's ID register and IDCODE read paths against the earlier RTL (Yosys, under a minute), with a `check-wrong` case |
+| `make -C tests/revision check` | the RTL with the revision cells' synthesis view, as built and with five bits rewired: the ID register read and the IDCODE shift must show the revision (Verilator, under a minute), with a `check-wrong` case |
+| `make check-spare-access`, `make check-spare-access-wrong` | every pin of the spare and revision cells has a router access point on the final database, and its planted failure; both run in `make signoff` |
+| `make spare-image` | picture of six spare clusters of band A, highlighted, on the final layout |
 | `make -C tests/hotspot check` | the hot-spot stage on the placed database with two regions: each net must get a new strap, complete via stacks and its spacing to the other net (about 6 minutes with `check-wrong`) |
 | `make current-density`, `make current-density-wrong` | the supply grid's current density at 1.25 times the last sign-off IR run's currents against the technology LEF's limits, and its two planted failures; both run in `make signoff` |
-| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the equivalence proofs, the flow through global placement, the hot-spot stage test and `signoff --early` on the placed database |
+| `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the equivalence proofs, the revision test, the flow through global placement, the hot-spot stage test and `signoff --early` on the placed database |
 
 Every stage of `make` reruns when the content of its inputs changes. Results
 go to `build/`, which may be a link to a cache folder.
@@ -360,13 +378,32 @@ finding (T1): the queue now stores the two entries that can be filled.
 The pending list (`signoff/pending`) is empty: every check of the sign-off
 passes. The points below are open outside it.
 
-- The slow-corner setup margin is 0.276 ns. On the placed design the FMA's
+- The spare cells are 1.65% of the synthesized logic cells, within the 2%
+  allowed. With the three tie cells that each cluster needs for its 20
+  inputs the clusters hold 2.15%. Read as a limit on every cell the
+  clusters add, the 2% is exceeded; 97 clusters would meet it, but not the
+  150 µm reach (specification, section 8.7).
+- No metal-only ECO has been routed on the final database, either to use a
+  spare or to change the revision; the revision change was simulated on the
+  RTL only (`tests/revision`).
+- Release 1.5 was built from an empty folder at commit b7f0c9d; the release
+  commit 6584c83 differs from it in the scan test alone. Its own `make
+  signoff` ran in that same folder, and its sign-off run was stopped for
+  lack of memory without a verdict; its `--release` run passed
+  (runs/r21_eco_readiness.rst, sections 2 and 5).
+- The kit's extra DRC rules and the density rules were not run on release
+  1.5's GDS, and dynamic IR drop was not analysed.
+- Read per µm² of cut area instead of per cut, the rail stacks' Via1 to
+  Via4 would reach 1.232 of the kit's value on r21b (1.080 on r20); the
+  kit's layout-rule document was not read to settle the reading
+  (specification, section 8.6).
+- The slow-corner setup margin is 0.294 ns (0.276 ns in release 1.4). On the placed design the FMA's
   stage-3 add and subtracts (76 bits, the borrow selecting the result) came
   within 0.15 ns of the limit (+0.046 ns, ideal clocks), and read +0.437 ns
   on the final database; that stage was not changed and is the next
   candidate for a prefix tree kept through synthesis
-  (runs/r18_lib_paths.rst, section 4). Hold at the fast corner is
-  +0.018 ns at an SRAM data input.
+  (runs/r18_lib_paths.rst, section 4). Hold is +0.032 ns at the
+  fast corner and +0.049 ns at the slow one, at an SRAM data input.
 - The weak-driver slew target of the repair stage (0.4 ns) was set in run
   r16 for the zero-flag paths, which no longer exist. It is kept on run
   r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with

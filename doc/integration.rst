@@ -20,12 +20,14 @@ and their protocols are given in the interface document (htd block:
 interfaces), and the grid is derived in the specification (htd block:
 specification), section 8.
 
-The block is signed off at release 1.5 (run r21b). Its abstract, and with
-it every pin and supply pin position, is the same as in runs r14 to r20,
-and the committed timing models are r21b's. Figures of sections 2 to 8
-that a later run can change are given for run r18b, the layout of releases
-1.3 and 1.4, unless another run is named with them; sections 9 to 11 give
-r21b's.
+The block is signed off at release 1.5 (run r21c, which rebuilt run
+r21b's layout byte for byte from an empty build folder). Its abstract, and
+with it every pin and supply pin position, is the same as in runs r14 to
+r20, and the committed timing models are those of run r21, which r21b and
+r21c rebuilt exactly. Figures of sections 2 to 8 that a later run can
+change are given for run r18b, the layout of releases 1.3 and 1.4, unless
+another run is named with them; sections 9 to 11 give r21b's, which are
+r21c's too.
 
 2 Outline
 =========
@@ -506,7 +508,7 @@ share an IDCODE, and only the ID register tells them apart.
 11 Known limitations
 ====================
 
-The block is signed off at release 1.5 (run r21b), with an empty pending
+The block is signed off at release 1.5 (run r21c), with an empty pending
 list. The points below remain for the chip team.
 
 The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is

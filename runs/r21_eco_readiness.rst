@@ -10,8 +10,9 @@ Release 1.5 puts into the base layers what a metal-only ECO needs: 105
 clusters of spare cells over the logic, and eight revision bits built from
 tie-cell pairs that set the ID register's revision and the IDCODE's version
 (specification, sections 8.7 and 8.8). Run r21 was the development run of
-the change, and run r21b the release run, ``make signoff NUM_CORES=12`` from
-an empty build folder.
+the change, run r21b its first ``make signoff NUM_CORES=12`` from an empty
+build folder, and run r21c the release run, the same command from an empty
+build folder at the release code (section 6).
 
 1 Development run r21
 =====================
@@ -191,9 +192,38 @@ end and passed:
   Metal1 rail) and its two planted failures, the access check and its
   planted failure.
 
-6 Not checked
+6 Release run r21c
+==================
+
+Since the second ``make signoff`` of 6584c83 gave no verdict, the release
+was built once more from nothing: a fresh checkout of commit dfae7e1 (the
+code of 6584c83 and r21b's ``runs/signoff.csv``) with an empty build
+folder, and ``make signoff NUM_CORES=12``, 14:40 to 16:47 UTC on
+2026-12-24 (a 4-thread trial on r21b's database, run r22, ran beside it until
+15:51). Then,
+with no other run on the machine, ``signoff run signoff/htd.toml
+--release -j 12 --out build/release/htd`` on the same database, 16:47 to 17:14 UTC.
+
+- ``make signoff``: exit status 0. Its sign-off run gave ``SIGNOFF PASS
+  htd: 30 passed; not applicable: frozen, levels, faults, record``, with
+  rebuilt 4 of 4, slack 60 of 60, drc 3 of 3, lvs 13 of 13 and ir 2 of 2,
+  and wrote the same 22 figures as r21b (``runs/signoff.csv`` unchanged).
+  The own checks passed: scan (8 chains of 1,235 to 1,236 flip-flops),
+  MBIST (5 runs), reset (1,095 cycles, 0 unknown), power (idle 6.1%,
+  virus 1.152 times sustained, the same report as r21b's), floorplan
+  (105 clusters, 145.2 µm and 146.5 µm), access points, the views, the IR
+  map (VDD 6.98 mV, VSS 6.73 mV) and current density (pins 145.21 mA
+  against 145.00 mA); the planted failures of the floorplan, access and
+  current-density checks failed as they must.
+- ``--release``: SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults
+- The final DEF equals r21b's byte for byte. The GDS has the same records
+  as r21b's, and only its 470 date records (BGNLIB and BGNSTR) differ.
+  The layout picture, the cluster picture and the IR map equal r21b's byte
+  for byte.
+
+7 Not checked
 =============
 
 The kit's extra DRC rules, the density rules and dynamic IR drop were not
 run on this layout. No ECO was routed on the final database to use a spare
-or change the revision.
+or change the revision in this run.

@@ -124,5 +124,10 @@ r21b  b7f0c9d    clean        +0.294   0         +0.032   0         0    52.7%, 
                  with spares                                                          tied spare flops (6584c83),
                                                                                       whose --release run on
                                                                                       r21b passed
+r21c  dfae7e1    clean        +0.294   0         +0.032   0         0    52.7%, 5.77  r21b's layout byte for
+      (code of   make signoff                                            mm² core     byte from an empty folder;
+      6584c83)   and release                                                          SIGNOFF PASS from make
+                 run                                                                  signoff and --release;
+                                                                                      release 1.5
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -10,7 +10,7 @@ is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 
 ![Routed layout](runs/img/r21_routed.png)
 
-The routed layout above (run r21b, release 1.5) shows the four macro rows:
+The routed layout above (runs r21b and r21c, release 1.5) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -18,8 +18,8 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.5 (code, flow and views of
-commit 6584c83). Release 1.5 prepares the block for metal-only
+The block is **signed off** at release 1.5 (tag `v1.5`; code, flow and
+views of commit 6584c83). Release 1.5 prepares the block for metal-only
 ECOs: 105 clusters of spare cells stand in the base layers over all the
 logic, and the revision that the ID register and the IDCODE report is set
 by tie-cell pairs that a change of Metal1 to Metal5 alone can rewire
@@ -27,15 +27,17 @@ by tie-cell pairs that a change of Metal1 to Metal5 alone can rewire
 target and no function changed: the ID register and IDCODE keep
 0x48544401 and 0x14854001.
 
-Run r21b (runs/r21_eco_readiness.rst) is one `make signoff
-NUM_CORES=12` of commit b7f0c9d from an empty build folder. Its sign-off
-run gave SIGNOFF PASS, with the committed views rebuilt exactly. Its scan
-test then failed on the spare flip-flops, which sit off the chains by
-design, so commit 6584c83 changed that test alone, and `make signoff
-NUM_CORES=12` of 6584c83 ran again in the same build folder, where no
-stage was out of date: the project's own checks passed, but its sign-off
-run was stopped for lack of memory beside `signoff run signoff/htd.toml
---release` on the same database, which gave SIGNOFF PASS. The commits after 6584c83 up to the tag change only
+The release run is r21c (runs/r21_eco_readiness.rst, section 6): one
+`make signoff NUM_CORES=12` of commit dfae7e1 (the code of 6584c83 with
+run r21b's sign-off record) from an empty build folder in a fresh
+checkout, 14:40 to 16:47 UTC on 2026-12-24, whose sign-off run gave
+SIGNOFF PASS and whose own checks all passed, then `signoff run
+signoff/htd.toml --release` on the same database, which gave SIGNOFF PASS (31 passed, among them rebuilt 4 of 4 and record 24 of 24). Its
+final DEF equals run r21b's byte for byte, and its GDS differs only in
+the date records. Run r21b, of commit b7f0c9d from an empty folder, had
+given SIGNOFF PASS too, but its scan test failed on the spare
+flip-flops, which sit off the chains by design; commit 6584c83 changed
+that test alone. The commits after 6584c83 up to the tag change only
 documents and run records.
 
 The design is one flat level, so there is no hierarchy to time flat. The
@@ -50,28 +52,27 @@ measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.294 ns, TNS 0; typical +2.109 ns, fast +2.760 ns; shift +5.579 ns slow | r21b sign-off |
-| Hold, every corner | slack ≥ 0 | +0.049 ns slow, +0.040 ns typical, +0.032 ns fast, in every mode | r21b sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r21b sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r21b, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.294 ns, TNS 0; typical +2.109 ns, fast +2.760 ns; shift +5.579 ns slow | r21c sign-off |
+| Hold, every corner | slack ≥ 0 | +0.049 ns slow, +0.040 ns typical, +0.032 ns fast, in every mode | r21c sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r21c sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r21c, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.7% routed | r21b |
-| Placed cells | about 31,000 (estimate) | 63,530 logic cells synthesized (flat, sign-off's count), 84,077 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r21b sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.98 mV (0.58%), VSS 6.73 mV (0.56%) at the virus run's power (typical corner), so about 0.73% and 0.70% at 1.25 times; no hot spot | r21b sign-off |
-| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.457 of the limit, on a VSS Metal1 rail; TopMetal2 south pin 0.284 (45.4 mA), TopVia1 0.111; specification, section 8.6 | r21b, `make current-density` |
-| Idle standard-cell power | ≤ 15% of sustained | 6.1% of sustained (6.92 of 114.26 mW, standard cells) | r21b, `tests/power` |
-| Virus power | above sustained | 1.152 times sustained (131.68 of 114.26 mW, standard cells) | r21b, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r21b sign-off |
-| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,572, and 315 tie cells (2.15% with them) | r21b, floorplan check |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.7% routed | r21c |
+| Placed cells | about 31,000 (estimate) | 63,530 logic cells synthesized (flat, sign-off's count), 84,077 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r21c sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.98 mV (0.58%), VSS 6.73 mV (0.56%) at the virus run's power (typical corner), so about 0.73% and 0.70% at 1.25 times; no hot spot | r21c sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.457 of the limit, on a VSS Metal1 rail; TopMetal2 south pin 0.284 (45.4 mA), TopVia1 0.111; specification, section 8.6 | r21c, `make current-density` |
+| Idle standard-cell power | ≤ 15% of sustained | 6.1% of sustained (6.92 of 114.26 mW, standard cells) | r21c, `tests/power` |
+| Virus power | above sustained | 1.152 times sustained (131.68 of 114.26 mW, standard cells) | r21c, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r21c sign-off |
+| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,572, and 315 tie cells (2.15% with them) | r21c, floorplan check |
 
 ## Sign-off
 
-The sign-off run of run r21b's `make signoff` (`signoff run
-signoff/htd.toml --record`, commit b7f0c9d from an empty folder, figures in
-`runs/signoff.csv`) gave SIGNOFF PASS with these results by check. The
-`--release` run of commit 6584c83 on the same database gave the same
-verdicts and figures.
+The sign-off run of run r21c's `make signoff` (`signoff run
+signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF
+PASS with these results by check. Run r21b's gave the same verdicts and
+figures, and the `--release` run on r21c's database the same verdicts.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -110,8 +111,7 @@ at `out_data[8]` (fast). The shift mode's worst setup path ends at an
 antenna diode's pin on the reset net, which sign-off times as an endpoint.
 
 The project's own checks ran on the same final netlist and layout, in
-the second `make signoff` of run r21b (commit 6584c83, no stage rebuilt),
-except where the row names another run.
+run r21c's `make signoff`, except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
@@ -139,7 +139,7 @@ Release 1.5 is the commit tagged `v1.5`, whose code, flow, constraints and
 views are commit 6584c83's. The table compares it with release 1.4, both
 from their sign-off runs (runs/r21_eco_readiness.rst, section 3).
 
-| Figure | Release 1.4 (r20) | Release 1.5 (r21b) |
+| Figure | Release 1.4 (r20) | Release 1.5 (r21b, r21c) |
 |---|---|---|
 | Setup at slow / typical / fast, func | +0.276 / +1.885 / +2.612 ns | +0.294 / +2.109 / +2.760 ns |
 | Hold at slow / typical / fast | +0.061 / +0.034 / +0.018 ns | +0.049 / +0.040 / +0.032 ns |
@@ -152,9 +152,11 @@ from their sign-off runs (runs/r21_eco_readiness.rst, section 3).
 
 | Run | Commit | Verdict |
 |---|---|---|
-| `make signoff NUM_CORES=12` from an empty build folder, 08:15 to 10:05 UTC | b7f0c9d | sign-off run SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record; the scan test failed on the spare flip-flops, and the MBIST, reset and power tests did not run |
-| `make signoff NUM_CORES=12` in the same build folder, no stage rebuilt | 6584c83 | no verdict: the kernel stopped its sign-off run for lack of memory after 1,215 s, beside the release run below (26 checks had passed); the scan, MBIST, reset and power tests, the IR map, the current-density check and every planted failure passed |
-| `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database | 6584c83 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
+| r21b: `make signoff NUM_CORES=12` from an empty build folder, 08:15 to 10:05 UTC | b7f0c9d | sign-off run SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record; the scan test failed on the spare flip-flops, and the MBIST, reset and power tests did not run |
+| r21b: `make signoff NUM_CORES=12` in the same build folder, no stage rebuilt | 6584c83 | no verdict: the kernel stopped its sign-off run for lack of memory after 1,215 s, beside the release run below (26 checks had passed); the scan, MBIST, reset and power tests, the IR map, the current-density check and every planted failure passed |
+| r21b: `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database | 6584c83 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
+| r21c: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, 14:40 to 16:47 UTC | dfae7e1 (code of 6584c83) | SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record; the figures equal r21b's; scan, MBIST, reset, power, floorplan, access, views, IR map and current density passed, and every planted failure failed |
+| r21c: `signoff run signoff/htd.toml --release -j 12 --out build/release/htd`, on the same database, 16:47 to 17:14 UTC | dfae7e1 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 
 ## Release 1.4
 
@@ -386,15 +388,10 @@ passes. The points below are open outside it.
 - No metal-only ECO has been routed on the final database, either to use a
   spare or to change the revision; the revision change was simulated on the
   RTL only (`tests/revision`).
-- Release 1.5 was built from an empty folder at commit b7f0c9d; the release
-  commit 6584c83 differs from it in the scan test alone. Its own `make
-  signoff` ran in that same folder, and its sign-off run was stopped for
-  lack of memory without a verdict; its `--release` run passed
-  (runs/r21_eco_readiness.rst, sections 2 and 5).
 - The kit's extra DRC rules and the density rules were not run on release
   1.5's GDS, and dynamic IR drop was not analysed.
 - Read per µm² of cut area instead of per cut, the rail stacks' Via1 to
-  Via4 would reach 1.232 of the kit's value on r21b (1.080 on r20); the
+  Via4 would reach 1.232 of the kit's value on r21b and r21c (1.080 on r20); the
   kit's layout-rule document was not read to settle the reading
   (specification, section 8.6).
 - The slow-corner setup margin is 0.294 ns (0.276 ns in release 1.4). On the placed design the FMA's

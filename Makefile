@@ -404,6 +404,88 @@ check-spare-access-wrong: $(ECO_STAMPS)/eco.done
 	  $(ECO_DIR)/logs/ihp-sg13g2/htd/base/fault_spare_access_check.log
 	@echo "check_spare_access rejects a spare made after routing"
 
+# -----------------------------------------------------------------------------
+# Metal-only revision change
+# -----------------------------------------------------------------------------
+
+# A trial of the change that the integration notes describe (section 10.2),
+# on a copy of the final database in a folder of its own: each changed bit's
+# net moves to the other tie cell of its pair by routing alone
+# (flow/revision_eco.tcl), and the flow's final report and GDS follow. Then
+#  - the DEF against the released one: no cell, pin or supply shape may
+#    change, and only the changed bits' nets may be reconnected
+#    (scripts/compare_metal_eco.py), which also lists the changed layers,
+#    and its planted case, a revision cell moved in a copy, must fail;
+#  - sign-off's layout and timing checks on the result (routing, antenna,
+#    drc, lvs, parasitics, slack, electrical), since the detailed router
+#    also routes the clock tree's trunk nets again; its RTL checks are not
+#    run, since the RTL keeps the released revision;
+#  - the reset bench on the result's netlist must read the new ID register
+#    and IDCODE, and must reject both against the released revision 01.
+# REVISION is two hex digits.
+REVISION        ?= 02
+REV_ECO_DIR     := build/revision_eco
+REV_ECO_RESULTS := $(REV_ECO_DIR)/results/ihp-sg13g2/htd/base
+REV_ECO_NETS     = $(shell python3 -c 'print(",".join("u_rev.u_bit%d.q" % b for b in range(8) if ((0x$(REVISION) ^ 0x01) >> b) & 1))')
+
+ORFS_REV_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/eco.mk WORK_HOME=$(CURDIR)/$(REV_ECO_DIR) \
+                NUM_CORES=$(NUM_CORES) HTD_RTL="$(abspath $(RTL))" HTD_SDC=$(abspath $(SDC)) \
+                HTD_REPORTS=$(CURDIR)/$(REV_ECO_DIR)/reports
+
+.PHONY: revision-eco revision-eco-layout revision-eco-checks revision-eco-compare revision-image
+
+revision-eco: revision-eco-layout
+	$(MAKE) revision-eco-checks
+
+revision-eco-layout: $(ECO_STAMPS)/eco.done
+	rm -rf $(REV_ECO_DIR)
+	mkdir -p $(REV_ECO_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(REV_ECO_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(REV_ECO_RESULTS)/6_0_routed.sdc
+	$(ORFS_REV_ECO) run RUN_SCRIPT=$(CURDIR)/flow/revision_eco.tcl RUN_LOG_NAME_STEM=6_0_revision \
+	  HTD_ECO_INPUT=6_0_routed HTD_ECO_OUTPUT=6_1_fill HTD_REVISION=0x$(REVISION)
+	$(ORFS_REV_ECO) do-6_report do-gds
+
+revision-eco-checks: revision-eco-compare
+	signoff run -j $(NUM_CORES) signoff/htd.toml --only routing,antenna,drc,lvs,parasitics,slack,electrical \
+	  -D results=$(REV_ECO_RESULTS) --out $(REV_ECO_DIR)/signoff
+	$(MAKE) -C tests/reset check NETLIST=$(CURDIR)/$(REV_ECO_RESULTS)/6_final.v \
+	  RUN=revision_$(REVISION) REVISION=$(REVISION)
+	$(MAKE) -C tests/reset check-revision-wrong NETLIST=$(CURDIR)/$(REV_ECO_RESULTS)/6_final.v \
+	  RUN=revision_$(REVISION) REVISION=01
+
+# Bits 0 and 1 with their nets, before and after the change, side by side
+# (runs/img/r22_revision_bits.png; ImageMagick joins the two pictures)
+REV_IMAGE_AREA := 1505 565 1560 670
+
+revision-image: $(REV_ECO_DIR)/reports/revision_bits.png
+
+$(REV_ECO_DIR)/reports/revision_bits.png: $(REV_ECO_RESULTS)/6_final.odb $(FINAL_ODB) scripts/spare_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(FINAL_ODB) HTD_IMAGE=$(CURDIR)/$(@D)/bits_before.png \
+	  HTD_IMAGE_AREA="$(REV_IMAGE_AREA)" HTD_IMAGE_NETS="u_rev.u_bit0.q u_rev.u_bit1.q" \
+	  openroad -gui -no_splash scripts/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(REV_ECO_RESULTS)/6_final.odb HTD_IMAGE=$(CURDIR)/$(@D)/bits_after.png \
+	  HTD_IMAGE_AREA="$(REV_IMAGE_AREA)" HTD_IMAGE_NETS="u_rev.u_bit0.q u_rev.u_bit1.q" \
+	  openroad -gui -no_splash scripts/spare_image.tcl
+	convert $(@D)/bits_before.png -resize 500x $(@D)/bits_before_small.png
+	convert $(@D)/bits_after.png -resize 500x $(@D)/bits_after_small.png
+	convert $(@D)/bits_before_small.png -bordercolor white -border 6x0 $(@D)/bits_after_small.png \
+	  +append -colors 128 $@
+
+revision-eco-compare:
+	python3 scripts/compare_metal_eco.py $(ECO_RESULTS)/6_final.def $(REV_ECO_RESULTS)/6_final.def \
+	  --nets $(REV_ECO_NETS) > $(REV_ECO_DIR)/compare.txt || { cat $(REV_ECO_DIR)/compare.txt; false; }
+	cat $(REV_ECO_DIR)/compare.txt
+	sed 's/^\(    - u_rev\.u_bit0\.tie_hi .* ( [0-9]*\) [0-9]* )/\1 0 )/' $(REV_ECO_RESULTS)/6_final.def \
+	  > $(REV_ECO_DIR)/moved.def
+	! cmp -s $(REV_ECO_RESULTS)/6_final.def $(REV_ECO_DIR)/moved.def
+	! python3 scripts/compare_metal_eco.py $(ECO_RESULTS)/6_final.def $(REV_ECO_DIR)/moved.def \
+	  --nets $(REV_ECO_NETS) > $(REV_ECO_DIR)/moved.txt
+	grep -q "^FAIL: COMPONENTS: 1 changed, first u_rev.u_bit0.tie_hi" $(REV_ECO_DIR)/moved.txt
+	@echo "compare_metal_eco rejects a revision cell moved in the changed layout"
+
 # IR drop map of the last sign-off run, and the hot-spot regions over the
 # limit for flow/hotspots.tcl
 SIGNOFF_OUT ?= build/signoff/htd

@@ -208,7 +208,8 @@ H2   The via up to TopMetal2 is the ring          serious  Crossing vias have ex
 Sections 8.7 and 8.8 of the specification (spare cells and revision cells)
 were read before the release run by a reviewer who had no part in the
 change, against the placed and clock-tree databases of run r21's first
-pass. The findings and their fixes are given below.
+pass. The findings and their fixes are given below. Finding E9 came later,
+from the trial of a routed revision change on release 1.5's layout.
 
 ==== ============================================ ======== ============================================ ================================
 No.  Failing case                                 Severity Fix                                          Covered by
@@ -241,4 +242,10 @@ E7   The reach is measured only on today's        minor    The check also gives 
 E8   An ECO engineer cannot tell which inputs     minor    The specification gives each role's tie net, specification, section 8.7
      hang on which tie, where the grid's indices           the grid's origin, and that a cluster has
      start, or how to feed a spare flip-flop               no tie-high
+E9   The specification said that a revision       moderate The specification and the integration notes  ``make revision-eco`` (run r22:
+     change moves only the bits' nets; routed on           give what the router changed, and the masks  the DEF comparison lists every
+     the final database (run r22), it also                 it needs; a change confined to the two nets  rerouted net and layer; planted
+     rerouted the 58 clock nets with a                     remains untried                              case: a moved cell fails it)
+     non-default rule and two other nets, on
+     Metal2 to Metal4 and Via1 to Via3
 ==== ============================================ ======== ============================================ ================================

@@ -505,6 +505,22 @@ other net changes. The RTL of the new revision swaps the bit's module in
 the same value. JTAG gives the version four bits, so revisions 16 apart
 share an IDCODE, and only the ID register tells them apart.
 
+``make revision-eco REVISION=HH`` makes this change on a copy of the final
+database in ``build/revision_eco`` (``flow/revision_eco.tcl``), with the
+flow's final report and GDS, and then checks the result: the DEF against
+the released one (``scripts/compare_metal_eco.py``: no cell, pin or supply
+shape changed, only the bits' nets reconnected, and the changed layers
+listed), sign-off's layout and timing checks, and the reset bench, which
+must read the new ID register and IDCODE and reject them against revision
+01. Run r22 set revision 0x02 so (runs/r22_revision_eco.rst). The detailed
+router then also routed again the 58 nets with the clock tree's
+non-default rule and two other signal nets, on Metal2 to Metal4 and Via1
+to Via3, so that change needs the masks of Metal1 to Metal4 and Via1 to
+Via3; Metal5 and Via4 were unchanged, and setup and hold moved by 3 ps at
+most. The chip team should expect such a change to touch the clock trunks'
+wiring unless the changed nets are routed alone and spliced into the
+layout, which has not been tried.
+
 11 Known limitations
 ====================
 
@@ -520,6 +536,7 @@ to their end on r18b's GDS, the layout of release 1.4, with no marker (run
 r20, section 3); release 1.5's GDS was not run through them. The density
 checks were not run, and dynamic IR drop was not analysed. Current density
 is within the kit's limits at 1.25 times the virus's power (4.4, r18b; 0.457
-of the limit at worst in r21b). No metal-only ECO has been routed on the
-final database. The access to the VSS pins (4.1) is not an item of the
+of the limit at worst in r21b). A metal-only revision change was routed
+on a copy of the final database (run r22, 10.2); no spare has been taken
+into use there. The access to the VSS pins (4.1) is not an item of the
 pending list.

@@ -870,9 +870,18 @@ Bit          Cells                        Net                  Loads
 ============ ============================ ==================== ===============
 
 A revision change moves each changed bit's net ``u_rev.u_bitN.q`` from the
-output pin of one cell of its pair to that of the other. Only that net's
-wiring changes, on Metal1 to Metal5 and Via1 to Via4; the cells, the base
-layers and the grid stay as they are. The RTL of the same revision swaps
+output pin of one cell of its pair to that of the other. Those nets are the
+only ones whose connections change, and their wiring lies on Metal1 to
+Metal5 and Via1 to Via4; the cells, the base layers, the pins and the grid
+stay as they are. The flow's detailed router, however, also routes other
+nets again: in the trial of run r22 (revision 0x02, ``make
+revision-eco``), besides the two bits' nets it rerouted the 58 nets that
+carry the clock tree's non-default rule and two other signal nets, with
+changed shapes on Metal2 to Metal4 and Via1 to Via3 (and so Metal1, where
+a Via1 moved), none on Metal5 or Via4, and setup and hold within 3 ps of
+the release's. A change that must keep every other wire needs the changed
+nets routed alone and spliced into the layout, which has not been tried.
+The RTL of the same revision swaps
 the bit's module in ``rtl/htd_revision.sv`` (``htd_revision_one`` for 1,
 ``htd_revision_zero`` for 0), so that the RTL, the netlist and the layout
 agree.

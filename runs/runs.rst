@@ -129,5 +129,12 @@ r21c  dfae7e1    clean        +0.294   0         +0.032   0         0    52.7%, 
       6584c83)   and release                                                          SIGNOFF PASS from make
                  run                                                                  signoff and --release;
                                                                                       release 1.5
+r22   3ac98a0+   revision     +0.293   0         +0.032   0         0    r21b's       revision 0x02 by routing
+                 change on                                               layout       alone; no cell moved; 58
+                 r21b's                                                               clock nets and 2 others
+                 routed                                                               rerouted (Metal1-4,
+                 database,                                                            Via1-3); layout and timing
+                 sign-off                                                             checks pass
+                 checks
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

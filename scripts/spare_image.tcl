@@ -8,6 +8,14 @@ read_db $::env(HTD_IMAGE_ODB)
 select -type Inst -name spare_* -highlight 0
 select -type Inst -name u_rev.* -highlight 1
 
+# Nets named in HTD_IMAGE_NETS in the next colours, for example the bits'
+# nets of a revision change (make revision-image)
+set colour 2
+foreach net [expr {[info exists ::env(HTD_IMAGE_NETS)] ? $::env(HTD_IMAGE_NETS) : {}}] {
+  select -type Net -name $net -highlight $colour
+  incr colour
+}
+
 save_image -width 1200 -area $::env(HTD_IMAGE_AREA) \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \

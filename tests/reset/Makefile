@@ -12,6 +12,9 @@ ODB     ?= $(ROOT)/build/post/results/ihp-sg13g2/htd/base/4_cts.odb
 FAULT   ?= out_valid
 Q_DELAY ?= 0.1
 TIMEOUT ?= 3600
+# Revision that the netlist's revision cells set, as two hex digits; empty
+# for the released 01
+REVISION ?=
 
 STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -28,7 +31,7 @@ BENCH   := $(HERE)/htd_reset_tb.sv
 IVERILOG = iverilog -g2012 -DFUNCTIONAL -s htd_reset_tb
 VVP      = timeout $(TIMEOUT) vvp -n
 
-.PHONY: check check-wrong check-race odb-netlist models clean
+.PHONY: check check-wrong check-revision-wrong check-race odb-netlist models clean
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -101,7 +104,12 @@ $(BUILD)/%/sim.vvp: $(BUILD)/%/netlist.v $(BENCH) $(MODELS)
 	mv $@.tmp $@
 
 check: $(BUILD)/$(RUN)/sim.vvp
-	$(HERE)/run.sh pass $(BUILD)/$(RUN)/reset.log $(VVP) $<
+	$(HERE)/run.sh pass $(BUILD)/$(RUN)/reset.log $(VVP) $< $(if $(REVISION),+revision=$(REVISION))
+
+# Passes only when the bench rejects the netlist's ID register and IDCODE
+# against the revision REVISION
+check-revision-wrong: $(BUILD)/$(RUN)/sim.vvp
+	$(HERE)/run.sh revision $(BUILD)/$(RUN)/revision-wrong.log $(VVP) $< +revision=$(REVISION)
 
 # Passes only when the bench reports unknown control outputs
 check-wrong: $(BUILD)/$(RUN)-wrong-$(FAULT)/sim.vvp

@@ -64,10 +64,19 @@ module htd_reset_tb;
   localparam integer ERROR_LIMIT   = 20;
   localparam integer TIME_LIMIT_NS = 20000;
 
-  localparam [31:0] ID_VALUE     = 32'h4854_4401;
   localparam [31:0] STATUS_RESET = 32'h0000_0100;
   localparam [31:0] LINE_RESET   = 32'd1024;
-  localparam [31:0] IDCODE       = 32'h1485_4001;
+
+  // The revision that the layout's revision cells set (specification,
+  // section 8.8): 0x01 as released, or +revision=HH after a metal-only
+  // change of it. The ID register ends in it, the IDCODE starts with its
+  // low four bits.
+  reg [7:0] revision;
+  initial begin
+    if (!$value$plusargs("revision=%h", revision)) revision = 8'h01;
+  end
+  wire [31:0] ID_VALUE = {24'h48_5444, revision};
+  wire [31:0] IDCODE   = {revision[3:0], 28'h485_4001};
   localparam [7:0]  RESET_TAG    = 8'h21;
 
   // =========================================================================
@@ -442,8 +451,8 @@ module htd_reset_tb;
         read_register(8'h00, 8'h01, ID_VALUE);
       join
       ready_power_on = ready_edge;
-      $display("power-on: in_ready high at edge %0d after release, TAP IR %b IDCODE %h",
-               ready_power_on, tap_ir[3:0], tap_idcode);
+      $display("power-on: in_ready high at edge %0d after release, TAP IR %b IDCODE %h, ID register against %h",
+               ready_power_on, tap_ir[3:0], tap_idcode, ID_VALUE);
       read_register(8'h04, 8'h02, STATUS_RESET);
       read_register(8'h01, 8'h03, LINE_RESET);
       wait_replies;

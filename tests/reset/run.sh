@@ -3,7 +3,7 @@
 # run.sh  reset simulation run and verdict
 # ===========================================================================
 
-# Usage: run.sh pass|unknown|fail LOG COMMAND...
+# Usage: run.sh pass|unknown|fail|revision LOG COMMAND...
 
 set -u
 expect=$1
@@ -54,6 +54,20 @@ case "$expect" in
         ;;
     esac
     echo "RESET RACE NOT SHOWN  $verdict"
+    exit 1
+    ;;
+  revision)
+    # The bench expects another revision than the netlist's: both the
+    # IDCODE and the ID register's reply (tag 01; tag 32 reads it again
+    # after the mid-activity reset) must be rejected, and nothing else may
+    # fail.
+    if [ "$own" -eq 1 ] && grep -q "ERROR .*IDCODE wrong" "$log" \
+       && grep -q "ERROR .*reply tag 01: data" "$log" \
+       && ! grep '^ERROR ' "$log" | grep -v -q "IDCODE wrong\|reply tag \(01\|32\): data"; then
+      echo "RESET REVISION REJECTED  $verdict"
+      exit 0
+    fi
+    echo "RESET REVISION NOT REJECTED  $verdict"
     exit 1
     ;;
   *)

@@ -18,8 +18,8 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.5 (tag `v1.5`; code, flow and
-views of commit 6584c83). Release 1.5 prepares the block for metal-only
+The block is **signed off** at release 1.5 (commit e306a20, tag `v1.5`;
+code, flow and views of commit 6584c83). Release 1.5 prepares the block for metal-only
 ECOs: 105 clusters of spare cells stand in the base layers over all the
 logic, and the revision that the ID register and the IDCODE report is set
 by tie-cell pairs that a change of Metal1 to Metal5 alone can rewire
@@ -38,7 +38,11 @@ the date records. Run r21b, of commit b7f0c9d from an empty folder, had
 given SIGNOFF PASS too, but its scan test failed on the spare
 flip-flops, which sit off the chains by design; commit 6584c83 changed
 that test alone. The commits after 6584c83 up to the tag change only
-documents and run records.
+documents and run records. The commit after the tag adds the trial of a
+metal-only revision change (run r22, `make revision-eco`); it changes no
+flow stage, and of what the release ran, only the reset bench (the
+revision it expects, 01 unless given) and the cluster picture's script
+(nets it may highlight).
 
 The design is one flat level, so there is no hierarchy to time flat. The
 RTL changed four times since its freeze at d931a49: commit c04947a (INV's
@@ -135,8 +139,8 @@ case in `make`) that plants a bad input and passes only when the check fails.
 
 ## Release 1.5
 
-Release 1.5 is the commit tagged `v1.5`, whose code, flow, constraints and
-views are commit 6584c83's. The table compares it with release 1.4, both
+Release 1.5 is commit e306a20, tagged `v1.5`, whose code, flow, constraints
+and views are commit 6584c83's. The table compares it with release 1.4, both
 from their sign-off runs (runs/r21_eco_readiness.rst, section 3).
 
 | Figure | Release 1.4 (r20) | Release 1.5 (r21b, r21c) |
@@ -303,7 +307,8 @@ goals check alone (runs/r14_clean_signoff.rst, section 5).
 The build needs the machine's installed tools: `signoff` (the project's
 sign-off, which nothing here replaces), Yosys with read_slang, OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout,
-and the IHP SG13G2 kit in `$PDK_ROOT`.
+and the IHP SG13G2 kit in `$PDK_ROOT`; `make revision-image` also needs
+ImageMagick's `convert`.
 
 ## Use
 
@@ -323,6 +328,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make -C tests/revision check` | the RTL with the revision cells' synthesis view, as built and with five bits rewired: the ID register read and the IDCODE shift must show the revision (Verilator, under a minute), with a `check-wrong` case |
 | `make check-spare-access`, `make check-spare-access-wrong` | every pin of the spare and revision cells has a router access point on the final database, and its planted failure; both run in `make signoff` |
 | `make spare-image` | picture of six spare clusters of band A, highlighted, on the final layout |
+| `make revision-eco REVISION=HH` | a metal-only change of the revision on a copy of the final database in `build/revision_eco` (`flow/revision_eco.tcl`), the flow's final report and GDS, then the DEF comparison with the released layout and its planted case (`make revision-eco-compare`), sign-off's layout and timing checks on the result, and the reset bench reading the new ID register and IDCODE and rejecting them against revision 01 (55 minutes on 4 threads, run r22) |
+| `make revision-image` | revision bits 0 and 1 with their nets, before and after that change, side by side |
 | `make -C tests/hotspot check` | the hot-spot stage on the placed database with two regions: each net must get a new strap, complete via stacks and its spacing to the other net (about 6 minutes with `check-wrong`) |
 | `make current-density`, `make current-density-wrong` | the supply grid's current density at 1.25 times the last sign-off IR run's currents against the technology LEF's limits, and its two planted failures; both run in `make signoff` |
 | `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the equivalence proofs, the revision test, the flow through global placement, the hot-spot stage test and `signoff --early` on the placed database |
@@ -385,9 +392,14 @@ passes. The points below are open outside it.
   inputs the clusters hold 2.15%. Read as a limit on every cell the
   clusters add, the 2% is exceeded; 97 clusters would meet it, but not the
   150 µm reach (specification, section 8.7).
-- No metal-only ECO has been routed on the final database, either to use a
-  spare or to change the revision; the revision change was simulated on the
-  RTL only (`tests/revision`).
+- A revision change (0x01 to 0x02) was routed on a copy of the final
+  database (run r22, runs/r22_revision_eco.rst): no cell, pin or supply
+  shape moved, sign-off's layout and timing checks passed and the reset
+  bench read 0x48544402 and 0x24854001. The detailed router also routed
+  again the 58 clock nets with a non-default rule and two other nets, so
+  that change needs Metal1 to Metal4 and Via1 to Via3; routing the changed
+  nets alone, to keep every other wire, was not tried. No spare cell has
+  been taken into use on the routed database.
 - The kit's extra DRC rules and the density rules were not run on release
   1.5's GDS, and dynamic IR drop was not analysed.
 - Read per µm² of cut area instead of per cut, the rail stacks' Via1 to

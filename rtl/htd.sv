@@ -138,6 +138,8 @@ module htd #(
   // library
   logic [3:0]   bg_count;
   logic [7:0]   lib_version;
+  logic         lib_changed;
+  logic         osp_forming;
   logic         lib_held;
   logic         lib_mem_en;
   logic         lib_mem_we;
@@ -425,6 +427,8 @@ module htd #(
     .lib_zero      (inv_lib_zero),
     .bg_count      (bg_count),
     .lib_version   (lib_version),
+    .lib_changed   (lib_changed),
+    .osp_forming   (osp_forming),
     .coef_valid    (coef_valid),
     .coef_ready    (coef_ready),
     .coef_op       (coef_op),
@@ -563,6 +567,8 @@ module htd #(
     .bg_ready  (bg_ready),
     .bg_count  (bg_count),
     .version   (lib_version),
+    .changed   (lib_changed),
+    .forming   (osp_forming),
     .held      (lib_held),
     .hold_req  (lib_hold_req),
     .hold_gnt  (lib_hold_gnt),
@@ -818,6 +824,7 @@ module htd #(
   htd_tap u_tap (
     .jtag_tck    (jtag_tck),
     .jtag_trst_n (jtag_trst_n),
+    .core_rst_n  (core_rst_n),
     .jtag_tms    (jtag_tms),
     .jtag_tdi    (jtag_tdi),
     .jtag_tdo    (jtag_tdo),

@@ -27,6 +27,8 @@ module htd_inv (
   input  logic         lib_zero,
   input  logic [3:0]   bg_count,
   input  logic [7:0]   lib_version,
+  input  logic         lib_changed,
+  output logic         osp_forming,
 
   output logic         coef_valid,
   input  logic         coef_ready,
@@ -256,7 +258,6 @@ module htd_inv (
   logic [7:0]  osp_zeroed;
   logic [47:0] osp_exponent;
   logic        osp_valid;
-  logic [7:0]  osp_version;
   logic [3:0]  background_count;
 
   // Set
@@ -1583,7 +1584,6 @@ module htd_inv (
       osp_zeroed       <= '0;
       osp_exponent     <= '0;
       osp_valid        <= 1'b0;
-      osp_version      <= '0;
       background_count <= '0;
       strip            <= '0;
       version_used     <= '0;
@@ -1921,7 +1921,7 @@ module htd_inv (
         // OSP formation
         // -------------------------------------------------------------------
         ST_OSP_CHECK: begin
-          if (!osp_valid || (lib_version != osp_version)) begin
+          if (!osp_valid || lib_changed) begin
             if (lib_hold_req) begin
               state <= ST_OSP_START;
             end else begin
@@ -1979,9 +1979,8 @@ module htd_inv (
         end
 
         ST_OSP_DONE: begin
-          osp_valid   <= 1'b1;
-          osp_version <= version_used;
-          state       <= ST_RELEASE;
+          osp_valid <= 1'b1;
+          state     <= ST_RELEASE;
         end
 
         // -------------------------------------------------------------------
@@ -2091,6 +2090,10 @@ module htd_inv (
       endcase
     end
   end
+
+  // The library is held from here to the end of formation, so no change
+  // can arrive between this clear and the filters' copy.
+  assign osp_forming = (state == ST_OSP_START);
 
   assign drain_ready  = drain_ready_q;
   assign notice_valid = notice_valid_q;

@@ -22,6 +22,8 @@ module htd_library (
 
   output logic [3:0]  bg_count,
   output logic [7:0]  version,
+  output logic        changed,
+  input  logic        forming,
   output logic        held,
 
   input  logic        hold_req,
@@ -154,6 +156,7 @@ module htd_library (
     if (!rst_n) begin
       full     <= '0;
       version  <= '0;
+      changed  <= 1'b1;
       bg_count <= '0;
     end else begin
       if (sample_take) begin
@@ -166,6 +169,13 @@ module htd_library (
         bg_count <= bg_data;
       end
       version <= version + 8'(end_take) + 8'(bg_take);
+
+      // A change since the OSP filters were formed, whatever the version
+      if (end_take | bg_take) begin
+        changed <= 1'b1;
+      end else if (forming) begin
+        changed <= 1'b0;
+      end
     end
   end
 

@@ -95,6 +95,7 @@ module htd_regs (
   logic [2:0]  queue_count_next;
   logic        queue_pop;
   logic [16:0] head_header;
+  logic [31:0] reply_next;
 
   // -------------------------------------------------------------------------
   // Writes
@@ -251,8 +252,11 @@ module htd_regs (
   // -------------------------------------------------------------------------
 
   // The header beat is loaded from the head entry, then its data beat. The
-  // entry leaves the queue when the data beat is loaded.
-  assign queue_pop = reply_valid & reply_ready & ~reply_last;
+  // entry leaves the queue when the data beat is loaded. The next header
+  // follows the data beat with no idle cycle, because the egress picks its
+  // next source in that cycle and a gap would let a score packet in ahead.
+  assign queue_pop  = reply_valid & reply_ready & ~reply_last;
+  assign reply_next = {4'd2, 4'd1, head_header[16:9], 7'd0, head_header[8:0]};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -262,16 +266,19 @@ module htd_regs (
     end else if (~reply_valid) begin
       if (queue_count != 3'd0) begin
         reply_valid <= 1'b1;
-        reply_data  <= {4'd2, 4'd1, head_header[16:9], 7'd0, head_header[8:0]};
+        reply_data  <= reply_next;
         reply_last  <= 1'b0;
       end
     end else if (reply_ready) begin
-      if (reply_last) begin
-        reply_valid <= 1'b0;
-        reply_last  <= 1'b0;
-      end else begin
+      if (~reply_last) begin
         reply_data <= entry_data[queue_head];
         reply_last <= 1'b1;
+      end else if (queue_count != 3'd0) begin
+        reply_data <= reply_next;
+        reply_last <= 1'b0;
+      end else begin
+        reply_valid <= 1'b0;
+        reply_last  <= 1'b0;
       end
     end
   end

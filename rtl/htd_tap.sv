@@ -5,6 +5,7 @@
 module htd_tap (
   input  logic        jtag_tck,
   input  logic        jtag_trst_n,
+  input  logic        core_rst_n,
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   output logic        jtag_tdo,
@@ -100,15 +101,25 @@ module htd_tap (
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ir_shift_q <= IR_CAPTURE;
-      ir_q       <= IR_IDCODE;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: ir_q       <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift_q <= {jtag_tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q       <= ir_shift_q;
-        default:          ;
+        CAPTURE_IR: ir_shift_q <= IR_CAPTURE;
+        SHIFT_IR:   ir_shift_q <= {jtag_tdi, ir_shift_q[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // The instruction and MBIST_CTRL are latched on the falling edge in
+  // Update-IR and Update-DR, as IEEE 1149.1 asks, so that they take effect
+  // while TCK is stopped low in those states.
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
@@ -117,20 +128,26 @@ module htd_tap (
   // -------------------------------------------------------------------------
 
   logic        done_sync;
+  logic        done_rst_n;
   logic [31:0] status;
   logic [31:0] dr_q;
   logic [7:0]  ctrl_q;
+
+  // The core reset clears the MBIST results at once, so it clears the
+  // synchronized done with them. Otherwise a capture up to two TCK edges
+  // later would read done with the results of a failing run cleared.
+  assign done_rst_n = jtag_trst_n & core_rst_n;
 
   htd_sync #(
     .WIDTH (1)
   ) u_done_sync (
     .clk   (jtag_tck),
-    .rst_n (jtag_trst_n),
+    .rst_n (done_rst_n),
     .d     (done),
     .q     (done_sync)
   );
 
-  // result bits are stable while done is high, so only done is synchronized
+  // results are stable while done is high, so only done is synchronized
   assign status = done_sync ? {1'b0, aborted, first_addr, first_macro, fail, any_fail, 1'b1} : 32'd0;
 
   // One shift register serves every data register. TDI enters at the
@@ -156,7 +173,7 @@ module htd_tap (
   end
 
   // Test-Logic-Reset clears MBIST_CTRL, which aborts a running MBIST.
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ctrl_q <= '0;
     end else if (state_q == TEST_LOGIC_RESET) begin

@@ -69,12 +69,13 @@ set_output_delay -clock tck -min  0.0 [get_ports jtag_tdo]
 # -----------------------------------------------------------------------------
 
 # Scan pins take 40% of the clk period on each side, as ports timed through
-# the pad ring from the tester. Only shift mode depends on them. scan_en and
-# test_mode are held by case analysis in every mode and need no delay.
+# the pad ring from the tester. Only shift mode depends on them, since func
+# and mbist hold scan_en at 0. test_mode is held by case analysis in every
+# mode and needs no delay.
 set scan_budget [expr {0.4 * $clk_period}]
 
-set_input_delay  {*}$port_clock -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$port_clock -min 0.0          [get_ports {scan_in[*]}]
+set_input_delay  {*}$port_clock -max $scan_budget [get_ports {scan_in[*] scan_en}]
+set_input_delay  {*}$port_clock -min 0.0          [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$port_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$port_clock -min 0.0          [get_ports {scan_out[*]}]
 
@@ -124,8 +125,16 @@ set done_sync [get_pins {u_tap.u_done_sync.stage1_q*/D}]
 set_max_delay   -ignore_clock_latency $async_max_delay -from [get_clocks clk] -to $done_sync
 set_false_path  -hold                                  -from [get_clocks clk] -to $done_sync
 
+# The core reset clears that synchronizer with the MBIST results. Both of
+# its stages and done are 0 when the reset is released, so a release near a
+# TCK edge changes no state and needs no removal check.
+set done_sync_reset [get_pins {u_tap.u_done_sync.stage1_q*/RESET_B u_tap.u_done_sync.stage2_q*/RESET_B}]
+set_max_delay   -ignore_clock_latency $async_max_delay -from [get_clocks clk] -to $done_sync_reset
+set_false_path  -hold                                  -from [get_clocks clk] -to $done_sync_reset
+
 # Result bits are stable once done is set and are read in the TCK domain
-# only while the synchronized done is 1.
+# only while the synchronized done is 1. The core reset clears the results
+# and the synchronized done together.
 set mbist_results [get_pins {u_mbist.any_fail*/CLK u_mbist.aborted*/CLK u_mbist.fail*/CLK
                              u_mbist.first_macro*/CLK u_mbist.first_addr*/CLK}]
 set_max_delay   -ignore_clock_latency $async_max_delay -from $mbist_results -to [get_clocks tck]

@@ -16,8 +16,9 @@ create_clock -name tck -period 80.0        [get_ports jtag_tck]
 # -----------------------------------------------------------------------------
 
 # Chains shift with the reset synchronizer bypassed and every clock gate open.
+# scan_en is not held: it falls for each capture, so its tree is timed from
+# the port like scan_in.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Interfaces and crossings
 source [file join [file dirname [info script]] htd_common.sdc]

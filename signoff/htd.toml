@@ -116,7 +116,14 @@ reason = "MBIST done flag into the TAP's two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.any_fail", "u_mbist.aborted", "u_mbist.fail", "u_mbist.first_macro", "u_mbist.first_addr"]
-reason = "result bits are stable once done is set and are read only while the synchronized done is 1"
+reason = "result bits are stable once done is set and are read only while the synchronized done is 1; the core reset clears them and the synchronized done together"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reset_sync.sync2_q"]
+to     = ["u_tap.u_done_sync.stage1_q", "u_tap.u_done_sync.stage2_q"]
+modes  = ["func", "mbist"]
+reason = "core reset into the TAP's done synchronizer, which it clears with the MBIST results; both stages and done are 0 at its release, so a release near a TCK edge changes no state"
 
 [[crossing]]
 scheme = "reset"

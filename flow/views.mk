@@ -70,3 +70,9 @@ check-views-fault: $(VIEWS_STAMPS)/views.done
 	  --work $(VIEWS_FAULT)/check > $(VIEWS_FAULT)/check.txt 2>&1
 	grep "htd.lef: in_valid missing" $(VIEWS_FAULT)/check.txt
 	@echo "check_views rejects the abstract without in_valid"
+	sed '/^    pin("scan_en") {$$/,/^    }$$/{/^    pin\|^    }$$\|^      direction\|^      capacitance/!d}' $(VIEWS_DIR)/htd_slow.lib > $(VIEWS_FAULT)/htd_slow.lib
+	! cmp -s $(VIEWS_DIR)/htd_slow.lib $(VIEWS_FAULT)/htd_slow.lib
+	! $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --jobs $(NUM_CORES) --liberty $(VIEWS_FAULT)/htd_slow.lib \
+	  --work $(VIEWS_FAULT)/check_arcs > $(VIEWS_FAULT)/check_arcs.txt 2>&1
+	grep "htd_slow.lib: scan_en has no timing arc" $(VIEWS_FAULT)/check_arcs.txt
+	@echo "check_views rejects the slow model without the arcs of scan_en"

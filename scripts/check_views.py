@@ -30,6 +30,12 @@ SUPPLY_KINDS = {
 }
 SUPPLIES = list(SUPPLY_KINDS["lef"])
 
+# Ports a timing model may give without an arc: the clocks, and test_mode,
+# which every mode holds at one value
+UNTIMED = {"clk", "jtag_tck", "test_mode"}
+INPUT_ARCS = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
+OUTPUT_ARCS = ("rising_edge", "falling_edge", "combinational")
+
 failures = []
 
 
@@ -135,6 +141,45 @@ def read_session(name, status, log, ports, clocks, annotation):
 
 
 # -----------------------------------------------------------------------------
+# Timing arcs of the models
+# -----------------------------------------------------------------------------
+
+def liberty_arcs(path):
+    text = path.read_text()
+    arcs = {}
+    for found in re.finditer(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text):
+        depth, index = 1, found.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        if depth:
+            raise RuntimeError(f"pin {found.group(1)} is not closed")
+        body = text[found.end():index]
+        arcs[found.group(1)] = set(re.findall(r'timing_type\s*:\s*"?(\w+)', body))
+    if not arcs:
+        raise RuntimeError("no pin groups")
+    return arcs
+
+
+def check_arcs(path, signals):
+    try:
+        arcs = liberty_arcs(path)
+    except (OSError, RuntimeError) as error:
+        fail(f"{path}: {error}")
+        return
+    timed = 0
+    for name, direction in sorted(signals.items()):
+        if name in UNTIMED or name not in arcs:
+            continue
+        wanted = INPUT_ARCS if direction == "input" else OUTPUT_ARCS
+        if arcs[name] & set(wanted):
+            timed += 1
+        else:
+            fail(f"{path}: {name} has no timing arc")
+    print(f"{path}: {timed} signal pins with a timing arc", flush=True)
+
+
+# -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
 
@@ -171,6 +216,8 @@ def main():
     parser = argparse.ArgumentParser(description="Load the hand-off views and compare their pins.")
     parser.add_argument("views", type=Path)
     parser.add_argument("--lef", type=Path, help="abstract to check in place of the folder's")
+    parser.add_argument("--liberty", type=Path, action="append", default=[],
+                        help="timing model to check in place of the folder's one of that name")
     parser.add_argument("--work", type=Path, help="folder for logs (default VIEWS/check)")
     parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
@@ -184,6 +231,11 @@ def main():
     netlist = args.views / f"{DESIGN}.v"
     pg_netlist = args.views / f"{DESIGN}_pg.v"
     liberty = [args.views / f"{DESIGN}_{corner}.lib" for corner in CORNERS]
+    for model in args.liberty:
+        names = [path.name for path in liberty]
+        if model.name not in names:
+            raise SystemExit(f"{model}: not the name of a timing model")
+        liberty[names.index(model.name)] = model
     spef = [args.views / f"{DESIGN}_{corner}.spef" for corner in CORNERS]
     sdc = {mode: args.views / f"{DESIGN}_{mode}.sdc" for mode in MODES}
 
@@ -245,6 +297,10 @@ def main():
             continue
         compare(path, ports[str(path)], expected)
         print(f"{path}: {len(ports[str(path)])} pins", flush=True)
+
+    for path in liberty:
+        if path not in missing:
+            check_arcs(path, signals)
 
     for path in sdc.values():
         if path not in missing and clocks.get(str(path), set()) != CLOCKS:

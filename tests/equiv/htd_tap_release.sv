@@ -5,6 +5,7 @@
 module htd_tap_release (
   input  logic        jtag_tck,
   input  logic        jtag_trst_n,
+  input  logic        core_rst_n,
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   output logic        jtag_tdo,

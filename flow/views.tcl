@@ -216,7 +216,7 @@ if {$kind eq "model"} {
   read_mode_sdc func [list read_spef [spef_file $corner]]
 
   # Scan enable is freed from func's case analysis, so that the model
-  # carries its arcs and those of scan_out, which it gates, for shift mode.
+  # carries its arcs for shift mode.
   unset_case_analysis [get_ports scan_en]
 
   # A load set after a SPEF is timed wrongly until the SPEF is read again.

@@ -30,9 +30,10 @@ SUPPLY_KINDS = {
 }
 SUPPLIES = list(SUPPLY_KINDS["lef"])
 
-# Ports a timing model may give without an arc: the clocks, and test_mode,
-# which every mode holds at one value
-UNTIMED = {"clk", "jtag_tck", "test_mode"}
+# Ports a timing model may give without an arc: the clocks, test_mode,
+# which every mode holds at one value, and scan_out, which test_mode gates
+# and the func-mode model therefore holds low
+UNTIMED = {"clk", "jtag_tck", "test_mode", *(f"scan_out[{bit}]" for bit in range(8))}
 INPUT_ARCS = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
 OUTPUT_ARCS = ("rising_edge", "falling_edge", "combinational")
 

@@ -255,9 +255,9 @@ Step Action                                     Result
                                                 with or without a clock
 2    Run ``clk`` and raise ``rst_n``            core reset lifts on the second ``clk``
                                                 edge
-3    Wait for ``in_ready``                      correlation memories cleared in 512
-                                                cycles, and ``in_ready`` high by edge
-                                                516 after the release (r18b reset check)
+3    Offer the first beat                       correlation memories cleared in 512
+                                                cycles, and the beat taken by edge 516
+                                                after the release (r18b reset check)
 4    Raise ``jtag_trst_n`` with ``jtag_tms``    TAP stays in Test-Logic-Reset
      high
 5    Load signatures and registers, then        as the interface document gives,
@@ -369,10 +369,10 @@ operation.
 MBIST is run over the TAP. A rise of the start bit of MBIST_CTRL (bit 0,
 written on Update-DR) starts a run of March C- on the group in bits 3:1, or on
 all four groups in turn. The block drops ``in_ready`` within four cycles,
-finishes the output packet in flight, and holds its data path in reset for
-the run. MBIST_STATUS then reports done (bit 0), any failure (bit 1), the
-failing macros (bits 16:2), the first failing macro and address, and an
-abort. The field layout and the macro numbers are given in the interface
+finishes the output packet in flight and at most one more that follows it
+without a gap, and holds its data path in reset for the run. MBIST_STATUS
+then reports done (bit 0), any failure (bit 1), the failing macros (bits
+16:2), the first failing macro and address, and an abort. The field layout and the macro numbers are given in the interface
 document, section 7. ``clk`` may run at up to 120 MHz during a run, since
 mbist mode is timed at 8.333 ns.
 

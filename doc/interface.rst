@@ -43,7 +43,9 @@ Port            Dir   Width Edge   Function
 
 A beat is transferred on a rising edge of ``clk`` at which both valid and
 ready are high. ``in_ready`` comes from a register and never depends on
-``in_valid`` in the same cycle. Once ``out_valid`` is high it stays high, with
+``in_valid`` in the same cycle. A sender must not wait for ``in_ready``
+before raising ``in_valid``, because an idle block raises ``in_ready`` only
+within four cycles of ``in_valid``. Once ``out_valid`` is high it stays high, with
 ``out_data`` and ``out_last`` unchanged, until the beat is taken.
 
 2 Input packets
@@ -86,9 +88,9 @@ including its beat with ``in_last`` high, and the outcome depends on its type.
 - A malformed pixel still occupies its place in the strip. It is staged as 60
   zero samples, and its score packet has the malformed flag set. This keeps
   every later strip boundary in place.
-- A signature load whose header is malformed writes nothing. One that fails
-  later (short, or long) leaves its slot empty, as if never loaded, and
-  still advances the library version.
+- A signature load whose header is malformed writes nothing and does not
+  advance the library version. One that fails later (short, or long) leaves
+  its slot empty, as if never loaded, and still advances the library version.
 - A register write or read that is malformed has no effect and gets no reply.
 - A packet of unknown type has no other effect.
 
@@ -100,8 +102,8 @@ this bit set arrives while the block expects a pixel other than the first of
 a line, the block first completes the current line with zero pixels, each
 flagged as padding in its score packet and counted in ERR_ALIGN, and then
 takes the new pixel as the first of the next line. A pixel without the bit is
-always taken at the next position. A sender that never sets the bit gets no
-realignment.
+always taken at the next position. The bit acts on a malformed pixel as
+well. A sender that never sets the bit gets no realignment.
 
 3 Strips and filter sets
 ========================
@@ -122,10 +124,12 @@ move a set to another strip.
 
 The library version counts completed or failed signature loads and writes of
 BG_COUNT since the last core reset or MBIST run, modulo 256. The filter-set
-notice of set k gives the version that the set was formed from. Signature
-loads and BG_COUNT writes are held (``in_ready`` low at the packet) while the
-filter computation reads the library, and are never held while it waits for a
-free coefficient bank.
+notice of set k gives the version that the set was formed from. Library
+changes are held while the filter computation reads the library, and never
+while it waits for a free coefficient bank. A signature load waits within its
+packet, with ``in_ready`` low. A BG_COUNT write is taken at once and waits
+inside the block, and the pixels behind it are taken. The next register
+access behind it is taken too, but is answered only after the write.
 
 4 Output packets
 ================
@@ -160,8 +164,11 @@ Type Packet           Length Header fields and payload
 ==== ================ ====== ===========================================================
 
 The set number of a score packet is 0 when the no-set flag is high. Scores
-are signed Q2.13 (1.0 is 8,192). Every pixel, malformed and padding ones
-included, gives exactly one score packet, in input order.
+are signed Q2.13 (1.0 is 8,192). Bits not named are zero. Every pixel,
+malformed and padding ones included, gives exactly one score packet, in input
+order. Pixels are scored in pairs, positions 2n and 2n+1 of a strip, so a
+pixel's score packet, and a set that waits for scoring to begin strip k+1,
+can wait for the next pixel.
 
 A notice is sent for every set k, written or failed. A failed set reports
 every band lost and bits 7:0 of its filter flags set. Bits 15:8 of the flags
@@ -195,17 +202,18 @@ Address Name         Access Reset        Contents
 0x08    PIXELS       RO     0            [31:0] pixels staged, padding included
 ======= ============ ====== ============ ============================================
 
-A write of any value to an error counter clears it. A write is checked on its
-whole 32-bit value, so a value with a bit set above its field is illegal. A
-write with an illegal
-value (LINE_LEN odd, below 2 or above 1,024, STRIP_LINES 0 or above 64,
-BG_COUNT above 8), a write to a read-only register other than the counters,
-and a read of an unused address are refused. A refused access adds one to
+A write of any 32-bit value to an error counter clears it and is never
+refused. A write to LINE_LEN, STRIP_LINES or BG_COUNT is checked on its whole
+32-bit value, so a value with a bit set above its field is illegal. A write
+with an illegal value (LINE_LEN odd, below 2 or above 1,024, STRIP_LINES 0 or
+above 64, BG_COUNT above 8), a write to a read-only register other than the
+counters, and a read of an unused address are refused. A refused access adds one to
 ERR_REG, and a refused read is answered with data 0 and the error bit set. A
 write to an unused address is ignored and not counted. BG_COUNT belongs to
-the library. A write to it is a library change, is held like a signature
-load and advances the library version, and BG_COUNT returns to 0 whenever
-the library is emptied. After reset STATUS reads 0x00000100.
+the library. A write to it is a library change, is held as section 3
+gives and advances the library version, and BG_COUNT returns to 0 whenever
+the library is emptied. A refused BG_COUNT write is no library change, so it
+is not held and does not advance the version. After reset STATUS reads 0x00000100.
 
 6 Requests that meet
 ====================
@@ -255,14 +263,16 @@ captures its current value. MBIST_STATUS is read-only.
 Register     Bits   Field
 ============ ====== ==========================================================
 MBIST_CTRL   0      start: a run starts on a rise, and a fall aborts it
-             3:1    group: 0 all groups in turn, 1 CORR0 to CORR3,
+             3:1    group: 0 groups 1 to 4 in that order, 1 CORR0 to CORR3,
                     2 INV0 to INV3 and PIVOT, 3 LIB and COEF0 to COEF3,
                     4 STAGE, others none
              4      compare invert: every read is taken as a mismatch
+             7:5    no function, kept and read back
 MBIST_STATUS 0      done
              1      any macro failed
              16:2   macro failed, bit 2+n for macro n (table below)
-             20:17  first failing macro
+             20:17  first failing macro, the lowest-numbered of those that
+                    fail on the same read
              29:21  first failing address
              30     aborted
 ============ ====== ==========================================================
@@ -276,8 +286,9 @@ low since the last core reset, so a core reset never restarts a run.
 A run goes through these steps.
 
 1. ``in_ready`` falls within four cycles of the start being seen in the core
-   clock domain, and the input packet in flight, if any, is interrupted. The output packet in flight is finished, then ``out_valid``
-   stays low.
+   clock domain, and the input packet in flight, if any, is interrupted. The
+   output packet in flight, and at most one more that follows it without a
+   gap, are finished, then ``out_valid`` stays low until the run ends.
 2. The data path is held in reset, which stops every macro access. Two cycles
    later the BIST enables of the selected group rise, and the group runs
    March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with
@@ -286,11 +297,14 @@ A run goes through these steps.
    path leaves reset. It then behaves as after a core reset (section 8),
    except that LINE_LEN, STRIP_LINES, the error counters, PIXELS and pending
    register replies are kept, and the rest of an interrupted input packet is
-   dropped up to its ``in_last`` beat without being counted.
+   dropped up to its ``in_last`` beat without being counted. The padding of
+   an interrupted start-of-line pixel is counted in ERR_ALIGN and PIXELS only
+   as far as it was staged.
 
 Results are cleared when a run starts and by a core reset. A fall of the
 start bit, or a TAP reset, aborts a run. The run then skips to step 3 and
-reports done with the aborted bit.
+reports done with the aborted bit. An abort before the data path is held
+leaves the data path as it was, and an interrupted input packet continues.
 
 8 Resets
 ========
@@ -306,9 +320,9 @@ working and keeps its instruction. A sender must start its next packet with a
 header beat.
 
 ``jtag_trst_n`` resets the TAP controller to Test-Logic-Reset and the
-instruction to IDCODE. It aborts a running MBIST and leaves the data path,
-when not under MBIST, running. Test-Logic-Reset reached by TMS has the same
-effect on the TAP.
+instruction to IDCODE. It clears MBIST_CTRL, which aborts a running MBIST,
+and leaves the data path, when not under MBIST, running. Test-Logic-Reset
+reached by TMS has the same effect on the TAP.
 
 In test mode (``test_mode`` high) the reset synchronizer is bypassed, and
 ``rst_n`` drives the core flip-flops' resets directly.

@@ -27,8 +27,10 @@ A pixel has 60 signed 16-bit band samples. A strip is 1 to 64 lines of 2 to
 2. It scores every pixel of strip k with filter set F(k-2).
 3. At the strip's end it converts R(k) to FP32 and moves it into the
    inversion memories, clearing the accumulators.
-4. It forms F(k) within 400,000 cycles of the strip's last pixel, and writes
-   it into the free coefficient bank once scoring has begun strip k+1.
+4. It forms F(k) within 400,000 cycles of the strip's last pixel, for strips
+   of at least one 1,024-pixel line, and writes it into the free coefficient
+   bank once scoring has begun strip k+1. With shorter strips a set can wait
+   for the one before it.
 
 The ports, packets and registers are given in the interface document
 (doc/interface.rst). This document gives the numbers, the units and the
@@ -49,7 +51,7 @@ Filter update, strip end to live 276,460 cycles (max)    9
 Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
 Standard cells, synthesized      63,572 (31,000 planned) 5
-Core                             2,820 × 1,860 µm        8
+Core                             2,955.84 × 1,950.48 µm  8.1
 Static IR limit at virus power   1.6% of 1.20 V          8.4
 ================================ ======================= =========
 
@@ -906,7 +908,10 @@ Egress                       9 beats                                       9
 ============================ ============================================= =======
 
 The pair takes Σ_{j=0}^{59} 2⌈(j+1)/4⌉ = 960 cycles, so four lanes give 480
-cycles a pixel, 92% of the budget. A fifth lane would not fit the macro rows
+cycles a pixel, 92% of the budget. A signature load held for the library
+reads stops the input for up to about 47,000 cycles, so with loads during
+imaging the period holds over a run but not over each line, and the sender
+must buffer about 100 pixels. A fifth lane would not fit the macro rows
 (a fifth 784.5 µm macro has no room in R1 to R4), so LANES is 4.
 
 9.2 Filter update

@@ -127,8 +127,9 @@ set_false_path  -hold                                  -from [get_clocks clk] -t
 
 # The core reset clears that synchronizer with the MBIST results. Both of
 # its stages and done are 0 when the reset is released, so a release near a
-# TCK edge changes no state and needs no removal check.
-set done_sync_reset [get_pins {u_tap.u_done_sync.stage1_q*/RESET_B u_tap.u_done_sync.stage2_q*/RESET_B}]
+# TCK edge changes no state and needs no removal check. The second stage
+# takes the name of the synchronizer's output q in the netlist.
+set done_sync_reset [get_pins {u_tap.u_done_sync.stage1_q*/RESET_B u_tap.u_done_sync.q*/RESET_B}]
 set_max_delay   -ignore_clock_latency $async_max_delay -from [get_clocks clk] -to $done_sync_reset
 set_false_path  -hold                                  -from [get_clocks clk] -to $done_sync_reset
 

@@ -121,7 +121,7 @@ reason = "result bits are stable once done is set and are read only while the sy
 [[crossing]]
 scheme = "other"
 from   = ["u_reset_sync.sync2_q"]
-to     = ["u_tap.u_done_sync.stage1_q", "u_tap.u_done_sync.stage2_q"]
+to     = ["u_tap.u_done_sync.stage1_q", "u_tap.u_done_sync.q"]
 modes  = ["func", "mbist"]
 reason = "core reset into the TAP's done synchronizer, which it clears with the MBIST results; both stages and done are 0 at its release, so a release near a TCK edge changes no state"
 

@@ -44,14 +44,16 @@ ci-flow: place checks fault-floorplan image synth-repeat fault-synth-repeat
 # -----------------------------------------------------------------------------
 
 # The netlist does not depend on the SDC (ABC takes the period from the
-# config), so constraint edits restart the flow at the floorplan.
+# config), so constraint edits restart the flow at the floorplan. That stage
+# first writes the flow's copy of the SDC (1_synth.sdc) again, since every
+# later stage loads the copy.
 
 $(STAMPS)/synth.in: FORCE
 	@scripts/stamp.sh $@ $(RTL) $(FLOW_CONFIG) flow/synth.tcl flow/synth_map.tcl flow/synth_units.tcl flow/revision_cells.v scripts/unit_cells.py rtl="$(RTL)"
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
 	@mkdir -p $(REPORTS)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
 	scripts/unit_cells.py $(REPORTS)/synth_units.json --flat $(REPORTS)/synth_flat.json --top htd \
 	  --output $(REPORTS)/synth_units.txt \
 	  $(foreach lib,$(SLOW_LIBERTY),--liberty $(lib))
@@ -85,7 +87,7 @@ $(STAMPS)/floorplan.in: $(STAMPS)/synth.done FORCE
 	  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl sdc=$(SDC)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
-	$(ORFS) do-floorplan
+	$(ORFS) do-1_synth do-floorplan
 	@touch $@
 
 # -----------------------------------------------------------------------------

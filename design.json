@@ -69,7 +69,10 @@
       "+test=resets",
       "+test=tap",
       "+test=cancel",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=wrap",
+      "+test=order",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,7 +53,7 @@ m3   A macro's clock gate must open for every     minor    Each gate opens for e
 m4   Rounding can wrap a coefficient to −32,768   minor    Exponent chosen after rounding; a failed      ``+test=library``, ``+test=library``
                                                            inversion sends a notice
 m5   A core reset leaves what the neighbours see  minor    Packets in flight are abandoned; MBIST        ``+test=resets``
-     undefined                                             results are kept until the next run
+     undefined                                             results and done are cleared together
 ==== ============================================ ======== ============================================ ================================
 
 The table below gives the result of each covering check on run r20, the

@@ -267,7 +267,7 @@ Step Action                                     Result
 Every TAP register leaves reset in Test-Logic-Reset, which TMS high holds, so
 a release of ``jtag_trst_n`` near a TCK edge changes no state. A TAP reset
 aborts a running MBIST and leaves the data path running. A core reset leaves
-the TAP and its instruction alone. In test mode (``test_mode`` high) the
+the TAP and its instruction alone, and clears MBIST_STATUS. In test mode (``test_mode`` high) the
 synchronizer is bypassed and ``rst_n`` drives the core resets directly, so
 the tester must hold ``rst_n`` high while the chains shift. Both reset inputs
 are bounded to 8.333 ns from the pin inside the block.
@@ -295,8 +295,8 @@ Ports                        Clock     Budget outside the    Load         Left i
                              (pin)     pin
 ``jtag_tdo``                 ``tck``   output 30.0, at the   10 fF        10 ns of the half period
                              (pin)     pin                                after the falling edge
-``scan_in``, ``scan_out``    ``clk``   40% of the period     10 fF        23.75 ns each way in shift
-                                       each way (16 ns in
+``scan_in``, ``scan_en``,    ``clk``   40% of the period     10 fF        23.75 ns each way in shift
+``scan_out``                           each way (16 ns in
                                        shift)
 ``rst_n``, ``jtag_trst_n``   none      asynchronous          10 fF        8.333 ns from the pin
 ============================ ========= ===================== ============ ==========================
@@ -317,9 +317,9 @@ Chip clock         ``clk`` at 120 MHz (25 MHz in shift) with jitter and skew to 
                    delay of section 5
 Test controller    ``jtag_tck`` at 12.5 MHz at most, ``jtag_tms`` and ``jtag_tdi`` within
                    30 ns of the rising TCK edge, ``jtag_tdo`` sampled on the next rising edge
-Tester, pad ring   ``scan_in`` within 16 ns of the shift clock (40% of the period) and capture
-                   of ``scan_out`` within 16 ns, with ``test_mode`` and ``scan_en`` held static
-                   during a mode
+Tester, pad ring   ``scan_in`` and ``scan_en`` within 16 ns of the shift clock (40% of the
+                   period), capture of ``scan_out`` within 16 ns, and ``test_mode`` held
+                   static during a mode
 ================== ===========================================================================
 
 8 Test access
@@ -329,7 +329,8 @@ Tester, pad ring   ``scan_in`` within 16 ns of the shift clock (40% of the perio
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-0b0101. Its instructions are listed below. The boundary register belongs to
+0b0101. The instruction and MBIST_CTRL are latched on the falling TCK edge in
+Update-IR and Update-DR. Its instructions are listed below. The boundary register belongs to
 the chip's pad ring, so EXTEST and SAMPLE select BYPASS here.
 
 =========== ====== ============== =======================================
@@ -367,9 +368,9 @@ operation.
 ---------------
 
 MBIST is run over the TAP. A rise of the start bit of MBIST_CTRL (bit 0,
-written on Update-DR) starts a run of March C- on the group in bits 3:1, or on
-all four groups in turn. The block drops ``in_ready`` within four cycles,
-finishes the output packet in flight and at most one more that follows it
+written on the falling TCK edge in Update-DR) starts a run of March C- on the
+group in bits 3:1, or on all four groups in turn. The block drops
+``in_ready`` within 8 ``clk`` cycles of that edge, finishes the output packet in flight and at most one more that follows it
 without a gap, and holds its data path in reset for the run. MBIST_STATUS
 then reports done (bit 0), any failure (bit 1), the failing macros (bits
 16:2), the first failing macro and address, and an abort. The field layout and the macro numbers are given in the interface
@@ -415,6 +416,10 @@ see the following.
   timing, and shift and mbist differ by case analysis and the ``clk`` period.
 - The asynchronous inputs and the crossings between ``clk`` and ``tck`` are
   bounded by exceptions inside the block and have no arcs in the model.
+- ``scan_en`` has its setup and hold arcs to ``clk``, since the models are
+  written with it free. ``test_mode`` is held at 0, so ``scan_out``, which it
+  gates, has no arc, and shift-mode timing of ``scan_out`` comes from the
+  shift constraints with the netlist and parasitics.
 - The chip applies its own clock uncertainty and derates at the ports.
 
 10 ECO readiness

@@ -255,9 +255,10 @@ others             BYPASS       1
 The IDCODE's version field (bits [31:28]) is the low four bits of the ID
 register's revision, and both are set in metal (specification, section 8.8),
 so a metal-only revision changes them together. The IDCODE manufacturer field
-is zero, for the chip integrator to set. The
-MBIST registers are laid out as below. MBIST_CTRL is written on Update-DR and
-captures its current value. MBIST_STATUS is read-only.
+is zero, for the chip integrator to set. The MBIST registers are laid out as
+below. MBIST_CTRL is written on the falling TCK edge in Update-DR and captures
+its current value. The instruction is taken on the falling edge in Update-IR,
+so both take effect while TCK stops low there. MBIST_STATUS is read-only.
 
 ============ ====== ==========================================================
 Register     Bits   Field
@@ -285,9 +286,9 @@ low since the last core reset, so a core reset never restarts a run.
 
 A run goes through these steps.
 
-1. ``in_ready`` falls within four cycles of the start being seen in the core
-   clock domain, and the input packet in flight, if any, is interrupted. The
-   output packet in flight, and at most one more that follows it without a
+1. ``in_ready`` falls within 8 cycles of the falling TCK edge in Update-DR
+   that writes the start, and the input packet in flight, if any, is
+   interrupted. The output packet in flight, and at most one more that follows it without a
    gap, are finished, then ``out_valid`` stays low until the run ends.
 2. The data path is held in reset, which stops every macro access. Two cycles
    later the BIST enables of the selected group rise, and the group runs
@@ -301,9 +302,9 @@ A run goes through these steps.
    an interrupted start-of-line pixel is counted in ERR_ALIGN and PIXELS only
    as far as it was staged.
 
-Results are cleared when a run starts and by a core reset. A fall of the
-start bit, or a TAP reset, aborts a run. The run then skips to step 3 and
-reports done with the aborted bit. An abort before the data path is held
+Results are cleared when a run starts and by a core reset, which clears done
+with them. A fall of the start bit, or a TAP reset, aborts a run. The run then
+skips to step 3 and reports done with the aborted bit. An abort before the data path is held
 leaves the data path as it was, and an interrupted input packet continues.
 
 8 Resets

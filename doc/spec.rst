@@ -47,7 +47,7 @@ Figure                           Value                   Section
 ================================ ======================= =========
 Core clock                       120 MHz (8.333 ns)      6
 Pixel period, sustained          480 cycles (520 max)    9
-Filter update, strip end to live 276,460 cycles (max)    9
+Filter update to notice          278,534 cycles (max)    9.2
 Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
 Standard cells, synthesized      63,572 (31,000 planned) 5
@@ -70,8 +70,8 @@ pairing of sets and strips never depends on timing.
 CEM weights w = R⁻¹d / (dᵀR⁻¹d) do not depend on the scale of R, so the sum is
 never divided by the pixel count. OSP filters q = P⊥d / (dᵀP⊥d), with
 P⊥ = I − U(UᵀU)⁻¹Uᵀ, do not depend on R. They are formed only when the library
-version has changed since they were last formed (and always at the first set
-after a reset), and are kept, quantized, in spare words of the library memory.
+has changed since they were last formed, whatever the version reads (and
+always at the first set after a reset), and are kept, quantized, in spare words of the library memory.
 Both kinds score their own target signature as 1.0.
 
 3 Numerics
@@ -225,8 +225,9 @@ The inversion unit handles one strip at a time, in this order.
 2. It inverts A (3.3).
 3. Unless every band is lost, it asks the library to hold loads, forms the 8
    CEM filters (3.4), and records the library version.
-4. If the library version differs from that of the stored OSP filters, or no
-   OSP filters have been formed since reset, it forms the 8 OSP filters
+4. If the library has changed since the stored OSP filters were formed (a
+   flag that every library change sets and the formation clears), or no OSP
+   filters have been formed since reset, it forms the 8 OSP filters
    (3.5) and stores their coefficients in LIB and their exponents and flags
    in registers. If the library was not yet held in step 3 (a failed
    inversion), it is held here.
@@ -918,22 +919,29 @@ must buffer about 100 pixels. A fifth lane would not fit the macro rows
 -----------------
 
 The inversion budget runs from the last pixel of a strip to the new set
-being written.
+being written. The table gives each step's estimate beside the cycles
+measured in RTL simulation of full-rank strips of one 1,024-pixel line with
+eight backgrounds (run r23 record, section 4). The set is written four
+cycles before its notice.
 
-=================================================== ===========
-Step                                                Cycles
-=================================================== ===========
-Last pair's updates before the drain                960
-Drain of 1,830 entries, mirrored into INV0 to INV3  2,000
-Gauss-Jordan, 60 steps of 3,600 FMAs and about 150  225,000
+=================================================== =========== ===============
+Step                                                Budget      Measured
+=================================================== =========== ===============
+Last pair's updates before the drain                960         990 to 3,879
+Drain of 1,830 entries, mirrored into INV0 to INV3  2,000       1,921
+Gauss-Jordan, 60 steps of 3,600 FMAs and about 150  225,000     225,245
 cycles of search and reciprocal latency
-CEM, 8 × (3,600 + 60 + 60) FMAs and quantization    31,000
-OSP, only after a library change                    16,000
-Coefficient and exponent writes                     1,500
-Total, with OSP                                     276,460
-=================================================== ===========
+CEM, 8 × (3,600 + 60 + 60) FMAs and quantization    31,000      30,106
+OSP, only after a library change                    16,000      16,382
+Coefficient and exponent writes                     1,500       993
+Total to the notice, with OSP                       276,460     278,534 (max)
+Total to the notice, without OSP                    260,460     262,152 (max)
+=================================================== =========== ===============
 
-This leaves 123,540 cycles of the 400,000 allowed.
+The wait before the drain is longest when ``in_valid`` is held high, since
+the block then takes about six pixels ahead of correlation. The worst case
+leaves 121,466 cycles of the 400,000 allowed, for strips of at least one
+1,024-pixel line.
 
 9.3 Port budgets
 ----------------

@@ -197,7 +197,16 @@ proc add_port_buffer {name input_net output_net bterm} {
 
 set scan_en_port [$block findBTerm scan_en]
 set scan_en_net  [odb::dbNet_create $block scan_en_buffered]
+set scan_en_loads [[$scan_en_port getNet] getITerms]
 add_port_buffer scan_en_buffer [$scan_en_port getNet] $scan_en_net $scan_en_port
+
+# The clock gates' test enable reads scan_en in the RTL. Its logic moves
+# behind the buffer too, since shift mode times scan_en as a port, and a
+# timed port must meet its buffer alone.
+foreach iterm $scan_en_loads {
+  $iterm disconnect
+  $iterm connect $scan_en_net
+}
 
 # -----------------------------------------------------------------------------
 # Chains

@@ -10,8 +10,8 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r21b (release 1.5), 84,077 placed standard
-cells besides filler at 52.7% utilization, among them 1,365 spare and tie
+SRAMs in four rows and, in run r23, 84,653 placed standard cells besides
+filler at 52.9% utilization, among them 1,365 spare and tie
 cells for metal-only ECOs (section 10). Signals route on Metal2 to Metal5,
 and the power grid uses Metal1 and Metal5 to TopMetal2 over the whole core.
 The pixel stream enters on the west edge, scores leave on the east edge,
@@ -20,14 +20,12 @@ and their protocols are given in the interface document (htd block:
 interfaces), and the grid is derived in the specification (htd block:
 specification), section 8.
 
-The block is signed off at release 1.5 (run r21c, which rebuilt run
-r21b's layout byte for byte from an empty build folder). Its abstract, and
-with it every pin and supply pin position, is the same as in runs r14 to
-r20, and the committed timing models are those of run r21, which r21b and
-r21c rebuilt exactly. Figures of sections 2 to 8 that a later run can
-change are given for run r18b, the layout of releases 1.3 and 1.4, unless
-another run is named with them; sections 9 to 11 give r21b's, which are
-r21c's too.
+The block is signed off at run r23, which mends five defects of release
+1.5 and lays the block out again. Its abstract, and with it every pin and
+supply pin position, is the same as in runs r14 to r21, and the committed
+timing models are those of run r23. Figures of sections 2 to 8 that a later
+run can change are given for run r18b, the layout of releases 1.3 and 1.4,
+unless another run is named with them; sections 9 to 11 give r23's.
 
 2 Outline
 =========
@@ -301,6 +299,12 @@ Ports                        Clock     Budget outside the    Load         Left i
 ``rst_n``, ``jtag_trst_n``   none      asynchronous          10 fF        8.333 ns from the pin
 ============================ ========= ===================== ============ ==========================
 
+In shift mode ``scan_en`` reaches the last scan enable of its tree with
+19.24 ns of setup slack at the slow corner and 0.27 ns of hold slack at the
+fast corner (run r23, by an OpenSTA query of the final database with the
+hand-off parasitics). The slow timing model gives it a setup time of
+1.31 ns and a hold time of 1.52 ns to ``clk``.
+
 The neighbours must therefore provide the following.
 
 ================== ===========================================================================
@@ -354,7 +358,7 @@ chip's BSDL file must follow the block's revision.
 --------
 
 The flow replaces the flip-flops by scan flip-flops and stitches them into
-8 chains after placement. In r18b the chains hold 1,235 to 1,236 flip-flops
+8 chains after placement. In r23 the chains hold 1,234 to 1,235 flip-flops
 each. They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and
 capture with ``test_mode`` high and ``scan_en`` low. In test mode every clock
 gate is open and the reset synchronizer is bypassed. ``scan_out`` is gated
@@ -392,17 +396,17 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r21b's sign-off run
+corner pairs them with −40 °C cells. The worst slack of r23's sign-off run
 in func mode at each corner is given below, the layout of the committed
-timing models (release 1.4, run r20: +0.276, +1.885 and +2.612 ns setup;
-+0.061, +0.034 and +0.018 ns hold).
+timing models (release 1.5, run r21b: +0.294, +2.109 and +2.760 ns setup;
++0.049, +0.040 and +0.032 ns hold).
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.294          +0.049
-Typical     +2.109          +0.040
-Fast        +2.760          +0.032
+Slow        +0.119          +0.061
+Typical     +1.904          +0.065
+Fast        +2.652          +0.043
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -529,19 +533,20 @@ layout, which has not been tried.
 11 Known limitations
 ====================
 
-The block is signed off at release 1.5 (run r21c), with an empty pending
-list. The points below remain for the chip team.
+The block is signed off at run r23, with an empty pending list. The points
+below remain for the chip team.
 
-The electrical miss of r12 (64.13 fF at ``u_inv1`` ``A_DOUT[35]``) is
-closed since r14. The worst SRAM output in r21b (``u_lib`` ``A_DOUT[19]``)
-carries 56.39 fF against its 64 fF limit at the slow corner. The setup
-margin at the slow corner is 0.294 ns and the hold margin at the fast corner
-0.032 ns (r21b), both inside the block. The kit's 272 extra DRC rules ran
-to their end on r18b's GDS, the layout of release 1.4, with no marker (run
-r20, section 3); release 1.5's GDS was not run through them. The density
-checks were not run, and dynamic IR drop was not analysed. Current density
-is within the kit's limits at 1.25 times the virus's power (4.4, r18b; 0.457
-of the limit at worst in r21b). A metal-only revision change was routed
-on a copy of the final database (run r22, 10.2); no spare has been taken
-into use there. The access to the VSS pins (4.1) is not an item of the
-pending list.
+The worst SRAM output in r23 (``u_lib`` ``A_DOUT[7]``) carries 49.22 fF
+against its 64 fF limit at the slow corner. The setup margin at the slow
+corner is 0.119 ns and the hold margin at the fast corner 0.043 ns, both
+inside the block. The kit's 272 extra DRC rules ran to their end on r18b's
+GDS, the layout of release 1.4, with no marker (run r20, section 3); the
+GDS of run r23 was not run through them. The density checks were not run,
+and dynamic IR drop was not analysed. Current density is within the kit's
+limits at 1.25 times the virus's power (4.4, r18b; 0.457 of the limit at
+worst in r21b). A metal-only revision change was routed on a copy of
+release 1.5's final database (run r22, 10.2); no spare has been taken into
+use there. A register read taken in the cycles just before ``in_ready``
+falls for an MBIST start gets no reply (run r23 record, section 2), so a
+host should have no read outstanding when it starts MBIST. The access to
+the VSS pins (4.1) is not an item of the pending list.

@@ -136,5 +136,9 @@ r22   3ac98a0+   revision     +0.293   0         +0.032   0         0    r21b's 
                  database,                                                            Via1-3); layout and timing
                  sign-off                                                             checks pass
                  checks
+r23   82a794f    GDS,         +0.119   0         +0.043   0         0    52.9%, 5.77  defects of release 1.5
+                 sign-off                                                mm² core     mended; scan_en timed in
+                                                                                      shift; SIGNOFF PASS after
+                                                                                      scan_en's port buffer fix
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

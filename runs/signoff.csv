@@ -7,17 +7,17 @@ htd,bench_sustained_end_ns,7.00796e+06
 htd,bench_sustained_start_ns,2.89557e+06
 htd,bench_virus_end_ns,3.10592e+06
 htd,bench_virus_start_ns,2.8559e+06
-htd,cell_area_um2,1.36128e+06
+htd,cell_area_um2,1.3722e+06
 htd,core_area_um2,5.76531e+06
 htd,die_area_um2,6.0657e+06
 htd,die_aspect,1.49994
-htd,excepted_endpoints,11728
-htd,exceptions,20
-htd,hold_slack_ns,0.031847
+htd,excepted_endpoints,11724
+htd,exceptions,21
+htd,hold_slack_ns,0.042899
 htd,max_delays_ns,8.333
 htd,period_ns,8.333
-htd,power_mw,174.259
-htd,setup_slack_ns,0.293895
-htd,synth_cells,133866
-htd,timed_endpoints,83048
-htd,wire_length_um,4.97782e+06
+htd,power_mw,176.881
+htd,setup_slack_ns,0.118692
+htd,synth_cells,133607
+htd,timed_endpoints,92858
+htd,wire_length_um,5.1504e+06

@@ -8,9 +8,9 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r21_routed.png)
+![Routed layout](runs/img/r23_routed.png)
 
-The routed layout above (runs r21b and r21c, release 1.5) shows the four macro rows:
+The routed layout above (run r23) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -18,79 +18,77 @@ hidden.
 
 ## Status
 
-The block is **signed off** at release 1.5 (commit e306a20, tag `v1.5`;
-code, flow and views of commit 6584c83). Release 1.5 prepares the block for metal-only
-ECOs: 105 clusters of spare cells stand in the base layers over all the
-logic, and the revision that the ID register and the IDCODE report is set
-by tie-cell pairs that a change of Metal1 to Metal5 alone can rewire
-(specification, sections 8.7 and 8.8; integration notes, section 10). No
-target and no function changed: the ID register and IDCODE keep
-0x48544401 and 0x14854001.
+The block is **signed off** with the code, flow and views of commit
+82a794f (run r23,
+runs/r23_defect_mends.rst). Run r23 mends five defects of release 1.5 and
+lays the block out again: the OSP filters are formed after any library
+change, even one that brings the 8-bit version back to its old value;
+waiting register replies go out ahead of score packets; a core reset
+clears the TAP's synchronized MBIST done together with the results; the
+TAP latches MBIST_CTRL and the instruction on the falling TCK edge in
+Update-DR and Update-IR; and shift mode times `scan_en` as a port, so
+that the timing models carry its arcs. The bench has three more runs
+(`wrap`, `order`, `crossing`), each of which fails on release 1.5's RTL.
 
-The release run is r21c (runs/r21_eco_readiness.rst, section 6): one
-`make signoff NUM_CORES=12` of commit dfae7e1 (the code of 6584c83 with
-run r21b's sign-off record) from an empty build folder in a fresh
-checkout, 14:40 to 16:47 UTC on 2026-12-24, whose sign-off run gave
-SIGNOFF PASS and whose own checks all passed, then `signoff run
-signoff/htd.toml --release` on the same database, which gave SIGNOFF PASS (31 passed, among them rebuilt 4 of 4 and record 24 of 24). Its
-final DEF equals run r21b's byte for byte, and its GDS differs only in
-the date records. Run r21b, of commit b7f0c9d from an empty folder, had
-given SIGNOFF PASS too, but its scan test failed on the spare
-flip-flops, which sit off the chains by design; commit 6584c83 changed
-that test alone. The commits after 6584c83 up to the tag change only
-documents and run records. The commit after the tag adds the trial of a
-metal-only revision change (run r22, `make revision-eco`); it changes no
-flow stage, and of what the release ran, only the reset bench (the
-revision it expects, 01 unless given) and the cluster picture's script
-(nets it may highlight).
+The sign-off run is `make signoff NUM_CORES=12` of commit 82a794f, on a
+database that the same commit's flow built in a fresh checkout, 04:03 to
+04:45 UTC on 2026-12-25: SIGNOFF PASS (30 passed, among them rebuilt 4 of
+4), and the project's own checks passed. The floorplan, placement and
+synthesis were built in that checkout from an empty build folder, and the
+stages from scan insertion on were run again after a fault of the scan
+stage that the first full sign-off run found (section 3 of the record).
+No `--release` run was made on this database, and no second build from an
+empty folder has repeated it. Release 1.5 (tag `v1.5`) is described
+below; `make revision-eco` (run r22) ran at commit 7a59d44 on its
+database and is outside `make signoff` and CI.
 
 The design is one flat level, so there is no hierarchy to time flat. The
-RTL changed four times since its freeze at d931a49: commit c04947a (INV's
+RTL changed five times since its freeze at d931a49: commit c04947a (INV's
 coefficient queue, design review finding T1), commit ee6aa3d (a converter
-for each LIB lane, P1), release 1.3 (findings P2 to P4), and release 1.5,
+for each LIB lane, P1), release 1.3 (findings P2 to P4), release 1.5,
 whose revision wrapper `htd_revision` feeds the ID register's bits [7:0]
-and the IDCODE's bits [31:28] (proved equal to release 1.4's read paths).
+and the IDCODE's bits [31:28] (proved equal to release 1.4's read paths),
+and commit c777e77, the four mends of run r23.
 
 The table gives each target of the specification against what has been
 measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.294 ns, TNS 0; typical +2.109 ns, fast +2.760 ns; shift +5.579 ns slow | r21c sign-off |
-| Hold, every corner | slack ≥ 0 | +0.049 ns slow, +0.040 ns typical, +0.032 ns fast, in every mode | r21c sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r21c sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,235 to 1,236 flops, shifted on the final netlist | r21c, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.119 ns, TNS 0; typical +1.904 ns, fast +2.652 ns; shift +2.289 ns slow | r23 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.065 ns typical, +0.043 ns fast, in every mode | r23 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r23 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,234 to 1,235 flops, shifted on the final netlist; `scan_en` timed, +19.24 ns setup (slow) and +0.27 ns hold (fast) | r23, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.7% routed | r21c |
-| Placed cells | about 31,000 (estimate) | 63,530 logic cells synthesized (flat, sign-off's count), 84,077 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r21c sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.98 mV (0.58%), VSS 6.73 mV (0.56%) at the virus run's power (typical corner), so about 0.73% and 0.70% at 1.25 times; no hot spot | r21c sign-off |
-| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.457 of the limit, on a VSS Metal1 rail; TopMetal2 south pin 0.284 (45.4 mA), TopVia1 0.111; specification, section 8.6 | r21c, `make current-density` |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.9% routed | r23 |
+| Placed cells | about 31,000 (estimate) | 63,372 logic cells synthesized (flat, sign-off's count), 84,653 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r23 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.92 mV (0.58%), VSS 6.14 mV (0.51%) at the virus run's power (typical corner), so about 0.72% and 0.64% at 1.25 times; no hot spot | r23 sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.338 of the limit, in a cell's VDD pin on Metal1; TopMetal2 south pin 0.289 (46.2 mA), TopVia1 0.112; specification, section 8.6 | r23, `make current-density` |
 | Idle standard-cell power | ≤ 15% of sustained | 6.1% of sustained (6.92 of 114.26 mW, standard cells) | r21c, `tests/power` |
 | Virus power | above sustained | 1.152 times sustained (131.68 of 114.26 mW, standard cells) | r21c, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r21c sign-off |
-| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,572, and 315 tie cells (2.15% with them) | r21c, floorplan check |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r23 sign-off |
+| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.66% of 63,410, and 315 tie cells (2.15% with them) | r23, floorplan check |
 
 ## Sign-off
 
-The sign-off run of run r21c's `make signoff` (`signoff run
+The sign-off run of run r23's `make signoff` (`signoff run
 signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF
-PASS with these results by check. Run r21b's gave the same verdicts and
-figures, and the `--release` run on r21c's database the same verdicts.
+PASS with these results by check.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, size, structure, rtl, equiv, crossings | pass | |
-| bench | pass | nine runs and their figures, 13 of 13 items |
-| coverage | pass | 97.6% of lines, 95.9% of branches |
-| mutants | pass | 26 of 30 over all modules (85% needed), 17 of 20 in control logic (70% needed) |
-| gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 18 of 18 items |
+| lock, design, size, structure, rtl, equiv, crossings | pass | crossings 14 of 14, the core reset into the TAP's done synchronizer among them |
+| bench | pass | twelve runs and their figures, 16 of 16 items |
+| coverage | pass | 97.6% of lines, 96.0% of branches |
+| mutants | pass | 26 of 30 over all modules (85% needed), 16 of 20 in control logic (70% needed) |
+| gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 24 of 24 items |
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
-| power | pass | 174.3 mW in the virus window (typical corner), 100% of 275,827 pins annotated |
-| ir | pass | 0.58% on VDD, 0.56% on VSS (limit 1.6%) |
+| power | pass | 176.9 mW in the virus window (typical corner), 100% of 276,796 pins annotated |
+| ir | pass | 0.58% on VDD, 0.51% on VSS (limit 1.6%) |
 | drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.294 ns and hold +0.032 ns at worst |
-| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_inv1.u_macro/A_DIN[60]` 0.503 ns against 0.595 ns, SRAM output `u_lib.u_macro/A_DOUT[19]` 56.39 fF against 64 fF, fanout 8 against 8 (`place27912/X`) |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.119 ns and hold +0.043 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[47]` 0.547 ns against 0.595 ns, SRAM output `u_lib.u_macro/A_DOUT[7]` 49.22 fF against 64 fF, fanout 8 against 8 (`_122545_/Y`); every timed port meets a buffer |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
 | goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
 | record | written | 22 figures |
@@ -100,42 +98,68 @@ sign-off report:
 
 | Mode | Corner | Setup | Worst setup path | Hold |
 |---|---|---|---|---|
-| func, mbist | slow | +0.294 | `in_data[59]` to `u_ingest.reg_rd_tag[5]` | +0.049 |
-| func, mbist | typ | +2.109 | `out_ready` to `u_egress.skid_last` | +0.040 |
-| func, mbist | fast | +2.760 | `out_ready` to `u_egress.skid_last` | +0.032 |
-| shift | slow | +5.579 | `rst_n` to `ANTENNA_144/A` | +0.049 |
-| shift | typ | +6.628 | as shift slow | +0.040 |
-| shift | fast | +7.227 | as shift slow | +0.032 |
+| func, mbist | slow | +0.119 | `in_data[60]` to `u_ingest.reg_rd_tag[6]` | +0.061 |
+| func, mbist | typ | +1.904 | `out_ready` to `u_egress.idle` | +0.065 |
+| func, mbist | fast | +2.652 | `out_ready` to `u_egress.out_data[20]` | +0.043 |
+| shift | slow | +2.289 | `rst_n` to `u_regs.entry_header[30]` | +0.061 |
+| shift | typ | +4.804 | as shift slow | +0.065 |
+| shift | fast | +6.173 | `rst_n` to `u_inv.inv_wdata[129]` | +0.043 |
 
 TNS is 0 in every mode and corner. The worst hold path at the slow and
-typical corners ends at an SRAM data input, `u_inv3.u_macro/A_DIN[10]`,
-and at the fast corner at a scan input, `u_corr.normalized[31]/SCD`.
-Output setup is +2.591 ns at `out_data[21]` (slow), output hold +0.227 ns
-at `out_data[8]` (fast). The shift mode's worst setup path ends at an
-antenna diode's pin on the reset net, which sign-off times as an endpoint.
+typical corners ends at an SRAM data input, `u_corr2.u_macro` from
+`u_corr.g_lane[2].u_lane.write_data[39]`, and at the fast corner at
+`u_inv3.u_macro` from `u_inv.inv_wdata[207]`. The shift mode's setup paths
+from `rst_n` are bounded by the 8.333 ns reset exception. `scan_en`, timed
+in shift mode since run r23, has +19.24 ns of setup slack at the slow corner
+and +0.27 ns of hold slack at the fast corner (an OpenSTA query of the final
+database, runs/r23_defect_mends.rst, section 5).
 
 The project's own checks ran on the same final netlist and layout, in
-run r21c's `make signoff`, except where the row names another run.
+run r23's `make signoff`, except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,235 to 1,236 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
+| Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,234 to 1,235 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
 | MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: 5 runs; all 15 macros clean twice, the inverted compare fails all 15, a stuck-at-1 (macro 13, word 333, bit 11) and a stuck-at-0 (macro 0, word 77, bit 5) found |
-| Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,095 cycles checked, 0 unknown, `in_ready` high 516 edges after each release, IDCODE 0x14854001 read at power-on |
+| Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,091 cycles checked, 0 unknown, `in_ready` high 516 edges after each release (with `in_valid` offered), IDCODE 0x14854001 read at power-on |
 | Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.152 times sustained, 100.0% of the pins annotated |
-| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.7% (53 ± 3% allowed), 105 complete clusters, 145.2 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
+| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.9% (53 ± 3% allowed), 105 complete clusters, 145.2 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
 | Access points of spare and revision pins | `make check-spare-access` | pass: 3,586 pins of 1,365 spare and 16 revision cells, 1,163 of them open |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r21_ir.png`: worst VDD 6.98 mV at (702, 798) µm, VSS 6.73 mV at (665, 794) µm, no region over the 19.2 mV criterion |
-| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.457 of the limit (a VSS Metal1 rail), 0.284 at the TopMetal2 pins, pins carry 145.21 mA against 145.00 mA from the power |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd` |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r23_ir.png`: worst VDD 6.92 mV at (416, 798) µm, VSS 6.14 mV at (613, 801) µm, no region over the 19.2 mV criterion |
+| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.338 of the limit (a cell's VDD pin on Metal1), 0.289 at the TopMetal2 pins, pins carry 147.41 mA against 147.50 mA from the power |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd`, and every signal pin of each timing model but `test_mode` and `scan_out` has an arc (116 pins); `make check-views-fault` plants a lost pin and a `scan_en` without arcs |
 | LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (in CI) |
 | FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (in CI) |
-| Equivalence of RTL changes | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points), the elimination test (14,922), the ID register (634) and the IDCODE (171) equal the earlier RTL (in CI) |
+| Equivalence of RTL changes | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points), the elimination test (14,915), the ID register (666) and the IDCODE equal the earlier RTL (in CI) |
 | Revision rewired | `make -C tests/revision check` | pass: ID 0x48544401 and IDCODE 0x14854001 as built, 0x4854445A and 0xA4854001 with five bits rewired (in CI) |
 | Hot-spot stage on two regions | `make -C tests/hotspot check` | pass: a strap and complete via stacks for each net in each region, 1.64 µm or more to the other net (in CI) |
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
+
+## Run r23
+
+Run r23 mends the defects of release 1.5 (runs/r23_defect_mends.rst). The
+table gives its sign-off runs.
+
+| Run | Commit | Verdict |
+|---|---|---|
+| `make signoff NUM_CORES=12`, from floorplan on after two stops for the SDC (record, section 3), to 02:34 UTC | 6246650 (checkout moved to 2814126 before its sign-off run) | SIGNOFF FAIL: 28 passed; electrical failed (`scan_en` met logic beside its port buffer) and rebuilt failed (the layout's new timing models) |
+| `make views NUM_CORES=12` from the scan stage, 02:35 to 04:02 UTC | fda634e | views built; their timing models committed in 82a794f |
+| `make signoff NUM_CORES=12`, no stage out of date, 04:03 to 04:45 UTC | 82a794f | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; own checks passed |
+
+The table compares run r23 with release 1.5.
+
+| Figure | Release 1.5 (r21b, r21c) | Run r23 |
+|---|---|---|
+| Setup at slow / typical / fast, func | +0.294 / +2.109 / +2.760 ns | +0.119 / +1.904 / +2.652 ns |
+| Hold at slow / typical / fast | +0.049 / +0.040 / +0.032 ns | +0.061 / +0.065 / +0.043 ns |
+| Logic cells / placed cells | 63,530 / 84,077 | 63,372 / 84,653 |
+| Cell area / utilization | 1,361,284 µm² / 52.7% | 1,372,200 µm² / 52.9% |
+| Power in the virus window | 174.3 mW | 176.9 mW |
+| IR drop VDD / VSS | 6.98 / 6.73 mV | 6.92 / 6.14 mV |
+| Global routing overflow; band A / B Metal2 use | 0; 84.3% / 88.2% | 0; 84.6% / 88.6% |
+| Bench runs | 9 | 12 |
 
 ## Release 1.5
 
@@ -387,32 +411,47 @@ finding (T1): the queue now stores the two entries that can be filled.
 The pending list (`signoff/pending`) is empty: every check of the sign-off
 passes. The points below are open outside it.
 
-- The spare cells are 1.65% of the synthesized logic cells, within the 2%
+- The spare cells are 1.66% of the synthesized logic cells, within the 2%
   allowed. With the three tie cells that each cluster needs for its 20
   inputs the clusters hold 2.15%. Read as a limit on every cell the
   clusters add, the 2% is exceeded; 97 clusters would meet it, but not the
   150 µm reach (specification, section 8.7).
-- A revision change (0x01 to 0x02) was routed on a copy of the final
-  database (run r22, runs/r22_revision_eco.rst): no cell, pin or supply
-  shape moved, sign-off's layout and timing checks passed and the reset
-  bench read 0x48544402 and 0x24854001. The detailed router also routed
-  again the 58 clock nets with a non-default rule and two other nets, so
-  that change needs Metal1 to Metal4 and Via1 to Via3; routing the changed
-  nets alone, to keep every other wire, was not tried. No spare cell has
-  been taken into use on the routed database.
-- The kit's extra DRC rules and the density rules were not run on release
-  1.5's GDS, and dynamic IR drop was not analysed.
-- Read per µm² of cut area instead of per cut, the rail stacks' Via1 to
-  Via4 would reach 1.232 of the kit's value on r21b and r21c (1.080 on r20); the
+- A register read taken in the cycles just before `in_ready` falls for
+  an MBIST start gets no reply. The bench's crossing run saw it when its
+  TCK fall was moved 6 to 14 ns later, on release 1.5's RTL and on the
+  present one alike (runs/r23_defect_mends.rst, section 2). The interface
+  keeps pending replies across a run, so this is a defect. It was not
+  mended, and no test of the bench covers it.
+- A revision change (0x01 to 0x02) was routed on a copy of release 1.5's
+  final database (run r22, runs/r22_revision_eco.rst): no cell, pin or
+  supply shape moved, sign-off's layout and timing checks passed and the
+  reset bench read 0x48544402 and 0x24854001. The detailed router also
+  routed again the 58 clock nets with a non-default rule and two other
+  nets, so that change needs Metal1 to Metal4 and Via1 to Via3; routing the
+  changed nets alone, to keep every other wire, was not tried. No spare
+  cell has been taken into use on a routed database. `make revision-eco`
+  and its checks ran at commit 7a59d44 on release 1.5's database; they are
+  kept in the tree, outside `make signoff` and CI, and were not run on the
+  present layout.
+- The kit's extra DRC rules and the density rules were not run on the GDS
+  of release 1.5 or of run r23, and dynamic IR drop was not analysed.
+- Run r23 was signed off by one `make signoff`; no `signoff run --release`
+  was made on its database, and no second build from an empty folder
+  repeated it. Its slow-corner setup margin, +0.119 ns, is 0.175 ns below
+  release 1.5's, and the repair stage had read +0.249 ns on the same
+  database; the difference was not analysed.
+- Read per µm² of cut area instead of per cut, the worst via (Via4 onto a
+  macro pin) would reach 1.025 of the kit's value on r23 (1.232 on r21b and
+  r21c, 1.080 on r20); the
   kit's layout-rule document was not read to settle the reading
   (specification, section 8.6).
-- The slow-corner setup margin is 0.294 ns (0.276 ns in release 1.4). On the placed design the FMA's
+- The slow-corner setup margin is 0.119 ns (0.294 ns in release 1.5). On the placed design the FMA's
   stage-3 add and subtracts (76 bits, the borrow selecting the result) came
   within 0.15 ns of the limit (+0.046 ns, ideal clocks), and read +0.437 ns
   on the final database; that stage was not changed and is the next
   candidate for a prefix tree kept through synthesis
-  (runs/r18_lib_paths.rst, section 4). Hold is +0.032 ns at the
-  fast corner and +0.049 ns at the slow one, at an SRAM data input.
+  (runs/r18_lib_paths.rst, section 4). Hold is +0.043 ns at the
+  fast corner and +0.061 ns at the slow one, at an SRAM data input.
 - The weak-driver slew target of the repair stage (0.4 ns) was set in run
   r16 for the zero-flag paths, which no longer exist. It is kept on run
   r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with

@@ -146,7 +146,8 @@ stage read::
 
 The three timing models were committed from that build (commit 82a794f),
 and ``make signoff NUM_CORES=12`` of commit 82a794f then ran on the same
-database with no stage out of date, 04:03 to about 04:45 UTC.
+database with no stage out of date, 04:03 to 04:57 UTC (its sign-off run
+ended at 04:34).
 
 4 Filter-update time in RTL simulation
 ======================================
@@ -245,7 +246,9 @@ The own checks of ``make signoff`` passed: scan (8 chains of 1,234 to
 reset (1,091 cycles, 0 unknown, ``in_ready`` at edge 516), the access
 check (3,586 pins) and its planted case, the view check (116 signal pins
 with an arc in each model) and, run apart as ``make check-views-fault``,
-its two planted cases. OWN_POWER
+its two planted cases. The power test (typical corner, standard cells)
+read idle 6.95 mW, sustained 116.30 mW and virus 134.35 mW, so idle is
+6.0% of sustained (15% allowed) and the virus 1.155 times sustained.
 
 6 Open
 ======

@@ -32,7 +32,7 @@ that the timing models carry its arcs. The bench has three more runs
 
 The sign-off run is `make signoff NUM_CORES=12` of commit 82a794f, on a
 database that the same commit's flow built in a fresh checkout, 04:03 to
-04:45 UTC on 2026-12-25: SIGNOFF PASS (30 passed, among them rebuilt 4 of
+04:57 UTC on 2026-12-25 (its sign-off run to 04:34): SIGNOFF PASS (30 passed, among them rebuilt 4 of
 4), and the project's own checks passed. The floorplan, placement and
 synthesis were built in that checkout from an empty build folder, and the
 stages from scan insertion on were run again after a fault of the scan
@@ -65,8 +65,8 @@ measured, and the run that measured it.
 | Placed cells | about 31,000 (estimate) | 63,372 logic cells synthesized (flat, sign-off's count), 84,653 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r23 sign-off |
 | Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.92 mV (0.58%), VSS 6.14 mV (0.51%) at the virus run's power (typical corner), so about 0.72% and 0.64% at 1.25 times; no hot spot | r23 sign-off |
 | Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.338 of the limit, in a cell's VDD pin on Metal1; TopMetal2 south pin 0.289 (46.2 mA), TopVia1 0.112; specification, section 8.6 | r23, `make current-density` |
-| Idle standard-cell power | ≤ 15% of sustained | 6.1% of sustained (6.92 of 114.26 mW, standard cells) | r21c, `tests/power` |
-| Virus power | above sustained | 1.152 times sustained (131.68 of 114.26 mW, standard cells) | r21c, `tests/power` |
+| Idle standard-cell power | ≤ 15% of sustained | 6.0% of sustained (6.95 of 116.30 mW, standard cells) | r23, `tests/power` |
+| Virus power | above sustained | 1.155 times sustained (134.35 of 116.30 mW, standard cells) | r23, `tests/power` |
 | DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r23 sign-off |
 | Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.66% of 63,410, and 315 tie cells (2.15% with them) | r23, floorplan check |
 
@@ -122,7 +122,7 @@ run r23's `make signoff`, except where the row names another run.
 | Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,234 to 1,235 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
 | MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: 5 runs; all 15 macros clean twice, the inverted compare fails all 15, a stuck-at-1 (macro 13, word 333, bit 11) and a stuck-at-0 (macro 0, word 77, bit 5) found |
 | Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,091 cycles checked, 0 unknown, `in_ready` high 516 edges after each release (with `in_valid` offered), IDCODE 0x14854001 read at power-on |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.1% of sustained, virus 1.152 times sustained, 100.0% of the pins annotated |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.155 times sustained, 100.0% of the pins annotated |
 | Utilization, floorplan and spare clusters | floorplan check on the final database | 52.9% (53 ± 3% allowed), 105 complete clusters, 145.2 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
 | Access points of spare and revision pins | `make check-spare-access` | pass: 3,586 pins of 1,365 spare and 16 revision cells, 1,163 of them open |
 | IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r23_ir.png`: worst VDD 6.92 mV at (416, 798) µm, VSS 6.14 mV at (613, 801) µm, no region over the 19.2 mV criterion |
@@ -146,7 +146,7 @@ table gives its sign-off runs.
 |---|---|---|
 | `make signoff NUM_CORES=12`, from floorplan on after two stops for the SDC (record, section 3), to 02:34 UTC | 6246650 (checkout moved to 2814126 before its sign-off run) | SIGNOFF FAIL: 28 passed; electrical failed (`scan_en` met logic beside its port buffer) and rebuilt failed (the layout's new timing models) |
 | `make views NUM_CORES=12` from the scan stage, 02:35 to 04:02 UTC | fda634e | views built; their timing models committed in 82a794f |
-| `make signoff NUM_CORES=12`, no stage out of date, 04:03 to 04:45 UTC | 82a794f | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; own checks passed |
+| `make signoff NUM_CORES=12`, no stage out of date, 04:03 to 04:57 UTC (sign-off run to 04:34) | 82a794f | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; own checks passed |
 
 The table compares run r23 with release 1.5.
 

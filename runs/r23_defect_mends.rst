@@ -250,12 +250,20 @@ its two planted cases. The power test (typical corner, standard cells)
 read idle 6.95 mW, sustained 116.30 mW and virus 134.35 mW, so idle is
 6.0% of sustained (15% allowed) and the virus 1.155 times sustained.
 
+``signoff run signoff/htd.toml --release -j 8 --out build/release/htd``
+on the same database, at commit 26bf33a (this record's figures committed),
+05:00 to 05:31 UTC, beside a CI dry run, gave::
+
+   SIGNOFF PASS htd: 31 passed; not applicable: frozen, levels, faults
+
+with rebuilt 4 of 4 and record 24 of 24.
+
 6 Open
 ======
 
 - The register read dropped at an MBIST start (section 2) is not mended.
-- No ``signoff run --release`` was run on this database, and no second
-  ``make signoff`` from an empty build folder repeated it.
+- No second ``make signoff`` from an empty build folder repeated this
+  database.
 - The kit's extra DRC rules, the density rules and dynamic IR drop were not
   run on this GDS.
 - The scratch testbench of section 4 is not kept, and its score values were

@@ -37,8 +37,10 @@ database that the same commit's flow built in a fresh checkout, 04:03 to
 synthesis were built in that checkout from an empty build folder, and the
 stages from scan insertion on were run again after a fault of the scan
 stage that the first full sign-off run found (section 3 of the record).
-No `--release` run was made on this database, and no second build from an
-empty folder has repeated it. Release 1.5 (tag `v1.5`) is described
+`signoff run signoff/htd.toml --release -j 8` on the same database, at
+commit 26bf33a, 05:00 to 05:31 UTC, gave SIGNOFF PASS (31 passed, among
+them rebuilt 4 of 4 and record 24 of 24). No second build from an empty
+folder has repeated the database. Release 1.5 (tag `v1.5`) is described
 below; `make revision-eco` (run r22) ran at commit 7a59d44 on its
 database and is outside `make signoff` and CI.
 
@@ -147,6 +149,7 @@ table gives its sign-off runs.
 | `make signoff NUM_CORES=12`, from floorplan on after two stops for the SDC (record, section 3), to 02:34 UTC | 6246650 (checkout moved to 2814126 before its sign-off run) | SIGNOFF FAIL: 28 passed; electrical failed (`scan_en` met logic beside its port buffer) and rebuilt failed (the layout's new timing models) |
 | `make views NUM_CORES=12` from the scan stage, 02:35 to 04:02 UTC | fda634e | views built; their timing models committed in 82a794f |
 | `make signoff NUM_CORES=12`, no stage out of date, 04:03 to 04:57 UTC (sign-off run to 04:34) | 82a794f | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; own checks passed |
+| `signoff run signoff/htd.toml --release -j 8 --out build/release/htd`, on the same database, 05:00 to 05:31 UTC, beside a CI dry run | 26bf33a | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 
 The table compares run r23 with release 1.5.
 
@@ -435,9 +438,8 @@ passes. The points below are open outside it.
   present layout.
 - The kit's extra DRC rules and the density rules were not run on the GDS
   of release 1.5 or of run r23, and dynamic IR drop was not analysed.
-- Run r23 was signed off by one `make signoff`; no `signoff run --release`
-  was made on its database, and no second build from an empty folder
-  repeated it. Its slow-corner setup margin, +0.119 ns, is 0.175 ns below
+- No second build from an empty folder repeated run r23's database. Its
+  slow-corner setup margin, +0.119 ns, is 0.175 ns below
   release 1.5's, and the repair stage had read +0.249 ns on the same
   database; the difference was not analysed.
 - Read per µm² of cut area instead of per cut, the worst via (Via4 onto a

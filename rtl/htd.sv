@@ -222,6 +222,7 @@ module htd #(
   htd_ingest u_ingest (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .core_rst_n         (core_rst_n),
     .test_en            (test_en),
     .gclk               (ingest_gclk),
     .in_data            (in_data),

@@ -5,6 +5,7 @@
 module htd_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        test_en,
   output logic        gclk,
 
@@ -547,12 +548,6 @@ module htd_ingest (
         tag[s] <= '0;
       end
       in_ready      <= 1'b0;
-      reg_wr_valid  <= 1'b0;
-      reg_wr_addr   <= '0;
-      reg_wr_data   <= '0;
-      reg_rd_valid  <= 1'b0;
-      reg_rd_addr   <= '0;
-      reg_rd_tag    <= '0;
       lib_valid     <= 1'b0;
       lib_end       <= 1'b0;
       lib_slot      <= '0;
@@ -596,12 +591,6 @@ module htd_ingest (
         tag[s] <= tag_n[s];
       end
       in_ready      <= in_ready_n;
-      reg_wr_valid  <= reg_wr_valid_n;
-      reg_wr_addr   <= reg_wr_addr_n;
-      reg_wr_data   <= reg_wr_data_n;
-      reg_rd_valid  <= reg_rd_valid_n;
-      reg_rd_addr   <= reg_rd_addr_n;
-      reg_rd_tag    <= reg_rd_tag_n;
       lib_valid     <= lib_valid_n;
       lib_end       <= lib_end_n;
       lib_slot      <= lib_slot_n;
@@ -615,6 +604,26 @@ module htd_ingest (
       stage_a_addr  <= stage_a_addr_n;
       stage_a_wdata <= stage_a_wdata_n;
       stage_a_wmask <= stage_a_wmask_n;
+    end
+  end
+
+  // Register accesses that are taken wait here for htd_regs. They take the
+  // core reset, so an MBIST run, which resets the data path, keeps them.
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_wr_valid <= 1'b0;
+      reg_wr_addr  <= '0;
+      reg_wr_data  <= '0;
+      reg_rd_valid <= 1'b0;
+      reg_rd_addr  <= '0;
+      reg_rd_tag   <= '0;
+    end else begin
+      reg_wr_valid <= reg_wr_valid_n;
+      reg_wr_addr  <= reg_wr_addr_n;
+      reg_wr_data  <= reg_wr_data_n;
+      reg_rd_valid <= reg_rd_valid_n;
+      reg_rd_addr  <= reg_rd_addr_n;
+      reg_rd_tag   <= reg_rd_tag_n;
     end
   end
 

@@ -47,7 +47,7 @@ Figure                           Value                   Section
 ================================ ======================= =========
 Core clock                       120 MHz (8.333 ns)      6
 Pixel period, sustained          480 cycles (520 max)    9
-Filter update to notice          278,534 cycles (max)    9.2
+Filter update to notice          278,535 cycles (max)    9.2
 Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
 Standard cells, synthesized      63,410 (31,000 planned) 5
@@ -921,8 +921,11 @@ must buffer about 100 pixels. A fifth lane would not fit the macro rows
 The inversion budget runs from the last pixel of a strip to the new set
 being written. The table gives each step's estimate beside the cycles
 measured in RTL simulation of full-rank strips of one 1,024-pixel line with
-eight backgrounds (run r23 record, section 4). The set is written four
-cycles before its notice.
+eight backgrounds (run r24 record, section 4), with the input held high or
+stopped after the strip. A total runs from the clock edge that takes the
+last beat of the strip's last pixel to the edge after which ``out_valid`` is
+high with the notice's header. The set is written four cycles before its
+notice.
 
 =================================================== =========== ===============
 Step                                                Budget      Measured
@@ -934,13 +937,13 @@ cycles of search and reciprocal latency
 CEM, 8 × (3,600 + 60 + 60) FMAs and quantization    31,000      30,106
 OSP, only after a library change                    16,000      16,382
 Coefficient and exponent writes                     1,500       993
-Total to the notice, with OSP                       276,460     278,534 (max)
-Total to the notice, without OSP                    260,460     262,152 (max)
+Total to the notice, with OSP                       276,460     278,535 (max)
+Total to the notice, without OSP                    260,460     262,153 (max)
 =================================================== =========== ===============
 
 The wait before the drain is longest when ``in_valid`` is held high, since
 the block then takes about six pixels ahead of correlation. The worst case
-leaves 121,466 cycles of the 400,000 allowed, for strips of at least one
+leaves 121,465 cycles of the 400,000 allowed, for strips of at least one
 1,024-pixel line.
 
 9.3 Port budgets

@@ -546,7 +546,5 @@ and dynamic IR drop was not analysed. Current density is within the kit's
 limits at 1.25 times the virus's power (4.4, r18b; 0.457 of the limit at
 worst in r21b). A metal-only revision change was routed on a copy of
 release 1.5's final database (run r22, 10.2); no spare has been taken into
-use there. A register read taken in the cycles just before ``in_ready``
-falls for an MBIST start gets no reply (run r23 record, section 2), so a
-host should have no read outstanding when it starts MBIST. The access to
+use there. The access to
 the VSS pins (4.1) is not an item of the pending list.

@@ -300,7 +300,10 @@ A run goes through these steps.
    register replies are kept, and the rest of an interrupted input packet is
    dropped up to its ``in_last`` beat without being counted. The padding of
    an interrupted start-of-line pixel is counted in ERR_ALIGN and PIXELS only
-   as far as it was staged.
+   as far as it was staged. Register reads and writes taken before
+   ``in_ready`` fell that still wait are handled after the run, in input
+   order. A BG_COUNT write that still waits for the library is applied after
+   the run, to the emptied library.
 
 Results are cleared when a run starts and by a core reset, which clears done
 with them. A fall of the start bit, or a TAP reset, aborts a run. The run then

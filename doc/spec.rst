@@ -434,7 +434,8 @@ result bits. Each crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``.
 
 The core domain has two resets from one synchronizer. The core reset clears
-the registers unit, the MBIST controller and the reset of the data path. The
+the registers unit, the MBIST controller, the ingest registers that hold a
+register access for the registers unit, and the reset of the data path. The
 data-path reset also follows the MBIST controller, which holds it for a run.
 In test mode both are ``rst_n`` itself.
 

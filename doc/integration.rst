@@ -10,7 +10,7 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r23, 84,653 placed standard cells besides
+SRAMs in four rows and, in run r24, 84,646 placed standard cells besides
 filler at 52.9% utilization, among them 1,365 spare and tie
 cells for metal-only ECOs (section 10). Signals route on Metal2 to Metal5,
 and the power grid uses Metal1 and Metal5 to TopMetal2 over the whole core.
@@ -20,12 +20,13 @@ and their protocols are given in the interface document (htd block:
 interfaces), and the grid is derived in the specification (htd block:
 specification), section 8.
 
-The block is signed off at run r23, which mends five defects of release
-1.5 and lays the block out again. Its abstract, and with it every pin and
-supply pin position, is the same as in runs r14 to r21, and the committed
-timing models are those of run r23. Figures of sections 2 to 8 that a later
-run can change are given for run r18b, the layout of releases 1.3 and 1.4,
-unless another run is named with them; sections 9 to 11 give r23's.
+The block is signed off at run r24, which keeps register accesses taken
+before an MBIST start and lays the block out again. Its abstract, and with
+it every pin and supply pin position, is the same as in runs r14 to r23, and
+the committed timing models are those of run r24. Figures of sections 2 to 8
+that a later run can change are given for run r18b, the layout of releases
+1.3 and 1.4, unless another run is named with them; sections 9 to 11 give
+r24's.
 
 2 Outline
 =========
@@ -300,10 +301,10 @@ Ports                        Clock     Budget outside the    Load         Left i
 ============================ ========= ===================== ============ ==========================
 
 In shift mode ``scan_en`` reaches the last scan enable of its tree with
-19.24 ns of setup slack at the slow corner and 0.27 ns of hold slack at the
-fast corner (run r23, by an OpenSTA query of the final database with the
-hand-off parasitics). The slow timing model gives it a setup time of
-1.31 ns and a hold time of 1.52 ns to ``clk``.
+19.24 ns of setup slack at the slow corner and 0.25 ns of hold slack at the
+fast corner (run r24, by an OpenSTA query of the final database with the
+sign-off parasitics). The slow timing model gives it a setup time of
+1.36 ns and a hold time of 1.53 ns to ``clk``.
 
 The neighbours must therefore provide the following.
 
@@ -358,7 +359,7 @@ chip's BSDL file must follow the block's revision.
 --------
 
 The flow replaces the flip-flops by scan flip-flops and stitches them into
-8 chains after placement. In r23 the chains hold 1,234 to 1,235 flip-flops
+8 chains after placement. In r24 the chains hold 1,234 to 1,235 flip-flops
 each. They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and
 capture with ``test_mode`` high and ``scan_en`` low. In test mode every clock
 gate is open and the reset synchronizer is bypassed. ``scan_out`` is gated
@@ -396,17 +397,17 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r23's sign-off run
+corner pairs them with −40 °C cells. The worst slack of r24's sign-off run
 in func mode at each corner is given below, the layout of the committed
-timing models (release 1.5, run r21b: +0.294, +2.109 and +2.760 ns setup;
-+0.049, +0.040 and +0.032 ns hold).
+timing models (run r23: +0.119, +1.904 and +2.652 ns setup; +0.061, +0.065
+and +0.043 ns hold).
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.119          +0.061
-Typical     +1.904          +0.065
-Fast        +2.652          +0.043
+Slow        +0.310          +0.042
+Typical     +1.957          +0.037
+Fast        +2.686          +0.025
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -441,7 +442,7 @@ There are 105 clusters on a grid of 14 columns of 211.13 µm and ten rows of
 tiles that follow the bands and macro rows: 84 clusters in the bands, 4 in
 R1 beside and between INV0 to INV2, 10 in R2 and R3 beside the macros and in
 the two channels, and 7 in R4 over STAGE and between CORR3 and COEF3. Every
-logic cell of the final layout lies within 145.2 µm of a complete
+logic cell of the final layout lies within 145.1 µm of a complete
 cluster. Each cluster holds the cells below, with every input tied low by
 the cluster's three ``sg13g2_tielo`` cells and every other output open. The
 flip-flop's reset is tied low, so it holds Q at 0, and it is on neither the
@@ -533,18 +534,19 @@ layout, which has not been tried.
 11 Known limitations
 ====================
 
-The block is signed off at run r23, with an empty pending list. The points
+The block is signed off at run r24, with an empty pending list. The points
 below remain for the chip team.
 
-The worst SRAM output in r23 (``u_lib`` ``A_DOUT[7]``) carries 49.22 fF
-against its 64 fF limit at the slow corner. The setup margin at the slow
-corner is 0.119 ns and the hold margin at the fast corner 0.043 ns, both
-inside the block. The kit's 272 extra DRC rules ran to their end on r18b's
-GDS, the layout of release 1.4, with no marker (run r20, section 3); the
-GDS of run r23 was not run through them. The density checks were not run,
-and dynamic IR drop was not analysed. Current density is within the kit's
-limits at 1.25 times the virus's power (4.4, r18b; 0.457 of the limit at
-worst in r21b). A metal-only revision change was routed on a copy of
+The most loaded output in r24 at the slow corner is the flip-flop
+``u_inv.notice_data[2]``, with 290.1 fF against its 300 fF limit, and the
+worst SRAM output (``u_inv3`` ``A_DOUT[48]``) carries 43.53 fF against 64 fF
+at the typical corner. The setup margin at the slow corner is 0.310 ns and
+the hold margin at the fast corner 0.025 ns, both inside the block. The
+kit's 272 extra DRC rules ran to their end on r18b's GDS, the layout of
+release 1.4, with no marker (run r20, section 3); the GDS of run r24 was not
+run through them. The density checks were not run, and dynamic IR drop was
+not analysed. Current density is within the kit's limits at 1.25 times the
+virus's power (4.4, r18b; 0.287 of the limit at worst in r24). A metal-only revision change was routed on a copy of
 release 1.5's final database (run r22, 10.2); no spare has been taken into
 use there. The access to
 the VSS pins (4.1) is not an item of the pending list.

@@ -50,7 +50,7 @@ Pixel period, sustained          480 cycles (520 max)    9
 Filter update to notice          278,535 cycles (max)    9.2
 Correlation lanes (LANES)        4                       5.2
 Macros                           15, 1.68 mm²            5
-Standard cells, synthesized      63,410 (31,000 planned) 5
+Standard cells, synthesized      63,460 (31,000 planned) 5
 Core                             2,955.84 × 1,950.48 µm  8.1
 Static IR limit at virus power   1.6% of 1.20 V          8.4
 ================================ ======================= =========
@@ -249,7 +249,7 @@ Each unit is one module, or a small set, with the prefix ``htd_``. The table
 gives each unit's macros, the cells planned for it, and the cells of its
 first synthesis (each unit mapped alone, ABC buffers excluded, from the flow's
 unit report). The flat netlist that the flow places is optimized across unit
-boundaries. In run r23's synthesis it has 63,410 cells and 9,943
+boundaries. In run r24's synthesis it has 63,460 cells and 9,943
 flip-flops, against 61,221 and 9,568 at the first synthesis; the
 spare cells of section 8.7 are added after placement and are in neither
 figure.
@@ -804,8 +804,8 @@ under a macro, gets no cluster. The clusters in the macro rows serve the
 logic beside the macros, in the channels and over STAGE.
 
 This gives 105 clusters (run r21): 84 in the bands, 4 in R1, 10 in R2 and
-R3 and 7 in R4. They hold 1,050 spare cells, 1.66% of the 63,410
-synthesized logic cells of run r23 (the flat netlist, ABC buffers
+R3 and 7 in R4. They hold 1,050 spare cells, 1.65% of the 63,460
+synthesized logic cells of run r24 (the flat netlist, ABC buffers
 excluded), within the 2% allowed for spare cells. With their 315 tie cells
 the clusters hold 1,365 cells, 2.15% of the logic cells. The clusters take 16,384 µm² of cell
 area, 0.28% of the core. On r21's placed design the greatest distance from

@@ -140,5 +140,11 @@ r23   82a794f    GDS,         +0.119   0         +0.043   0         0    52.9%, 
                  sign-off                                                mm² core     mended; scan_en timed in
                                                                                       shift; SIGNOFF PASS after
                                                                                       scan_en's port buffer fix
+r24a  e51bf58    GDS,         +0.310   0         +0.025   0         0    52.9%, 5.77  register accesses kept at
+                 sign-off                                                mm² core     an MBIST start; only the
+                                                                                      timing models differ
+r24   4237ef0    GDS,         +0.310   0         +0.025   0         0    52.9%, 5.77  SIGNOFF PASS from an empty
+                 sign-off                                                mm² core     build folder; r24a's
+                                                                                      database repeated
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -8,9 +8,9 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r23_routed.png)
+![Routed layout](runs/img/r24_routed.png)
 
-The routed layout above (run r23) shows the four macro rows:
+The routed layout above (run r24) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -19,62 +19,55 @@ hidden.
 ## Status
 
 The block is **signed off** with the code, flow and views of commit
-82a794f (run r23,
-runs/r23_defect_mends.rst). Run r23 mends five defects of release 1.5 and
-lays the block out again: the OSP filters are formed after any library
-change, even one that brings the 8-bit version back to its old value;
-waiting register replies go out ahead of score packets; a core reset
-clears the TAP's synchronized MBIST done together with the results; the
-TAP latches MBIST_CTRL and the instruction on the falling TCK edge in
-Update-DR and Update-IR; and shift mode times `scan_en` as a port, so
-that the timing models carry its arcs. The bench has three more runs
-(`wrap`, `order`, `crossing`), each of which fails on release 1.5's RTL.
+4237ef0 (run r24, runs/r24_mbist_access.rst). Run r24 mends a defect of
+run r23: a register read or write that the block had taken just before an
+MBIST start was cleared with the data path, so the read got no reply and
+the write never took effect. The ingest registers that hold such an access
+now take the core reset. The bench's crossing run checks reads and writes
+across twelve MBIST starts, and fails on run r23's RTL.
 
-The sign-off run is `make signoff NUM_CORES=12` of commit 82a794f, on a
-database that the same commit's flow built in a fresh checkout, 04:03 to
-04:57 UTC on 2026-12-25 (its sign-off run to 04:34): SIGNOFF PASS (30 passed, among them rebuilt 4 of
-4), and the project's own checks passed. The floorplan, placement and
-synthesis were built in that checkout from an empty build folder, and the
-stages from scan insertion on were run again after a fault of the scan
-stage that the first full sign-off run found (section 3 of the record).
-`signoff run signoff/htd.toml --release -j 8` on the same database, at
-commit 26bf33a, 05:00 to 05:31 UTC, gave SIGNOFF PASS (31 passed, among
-them rebuilt 4 of 4 and record 24 of 24). No second build from an empty
-folder has repeated the database. Release 1.5 (tag `v1.5`) is described
-below; `make revision-eco` (run r22) ran at commit 7a59d44 on its
-database and is outside `make signoff` and CI.
+The sign-off run is `make signoff NUM_CORES=12` of commit 4237ef0 in a
+fresh checkout whose build folder began empty, from 08:31 UTC on
+2026-12-25 (its sign-off run 09:51 to 10:20 UTC): SIGNOFF PASS (30 passed, among them rebuilt 4 of 4), and the
+project's own checks passed. Run r24a, the same build of commit e51bf58
+before the new timing models were committed, gave the same final DEF
+(checkout paths in source attributes aside) and the same sign-off figures,
+so the database repeats from an empty folder. Release 1.5 (tag `v1.5`) is
+described below. `make revision-eco` (run r22) ran at commit 7a59d44 on
+release 1.5's database and is outside `make signoff` and CI.
 
 The design is one flat level, so there is no hierarchy to time flat. The
-RTL changed five times since its freeze at d931a49: commit c04947a (INV's
+RTL changed six times since its freeze at d931a49: commit c04947a (INV's
 coefficient queue, design review finding T1), commit ee6aa3d (a converter
 for each LIB lane, P1), release 1.3 (findings P2 to P4), release 1.5,
 whose revision wrapper `htd_revision` feeds the ID register's bits [7:0]
 and the IDCODE's bits [31:28] (proved equal to release 1.4's read paths),
-and commit c777e77, the four mends of run r23.
+commit c777e77, the four mends of run r23, and commit 425e1d2, the
+ingest mend of run r24.
 
 The table gives each target of the specification against what has been
 measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.119 ns, TNS 0; typical +1.904 ns, fast +2.652 ns; shift +2.289 ns slow | r23 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.061 ns slow, +0.065 ns typical, +0.043 ns fast, in every mode | r23 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r23 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,234 to 1,235 flops, shifted on the final netlist; `scan_en` timed, +19.24 ns setup (slow) and +0.27 ns hold (fast) | r23, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.310 ns, TNS 0; typical +1.957 ns, fast +2.686 ns; shift +3.327 ns slow | r24 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.042 ns slow, +0.037 ns typical, +0.025 ns fast, in every mode | r24 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r24 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,234 to 1,235 flops, shifted on the final netlist; `scan_en` timed, +19.24 ns setup (slow) and +0.25 ns hold (fast) | r24, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.9% routed | r23 |
-| Placed cells | about 31,000 (estimate) | 63,372 logic cells synthesized (flat, sign-off's count), 84,653 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r23 sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.92 mV (0.58%), VSS 6.14 mV (0.51%) at the virus run's power (typical corner), so about 0.72% and 0.64% at 1.25 times; no hot spot | r23 sign-off |
-| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.338 of the limit, in a cell's VDD pin on Metal1; TopMetal2 south pin 0.289 (46.2 mA), TopVia1 0.112; specification, section 8.6 | r23, `make current-density` |
-| Idle standard-cell power | ≤ 15% of sustained | 6.0% of sustained (6.95 of 116.30 mW, standard cells) | r23, `tests/power` |
-| Virus power | above sustained | 1.155 times sustained (134.35 of 116.30 mW, standard cells) | r23, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r23 sign-off |
-| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.2 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.66% of 63,410, and 315 tie cells (2.15% with them) | r23, floorplan check |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.9% routed | r24 |
+| Placed cells | about 31,000 (estimate) | 63,430 logic cells synthesized (flat, sign-off's count), 84,646 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r24 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.62 mV (0.55%), VSS 6.05 mV (0.50%) at the virus run's power (typical corner), so about 0.69% and 0.63% at 1.25 times; no hot spot | r24 sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.287 of the limit, in the VSS TopMetal2 pin (45.85 mA); a cell's VDD followpin on Metal1 0.276, TopVia1 0.111; specification, section 8.6 | r24, `make current-density` |
+| Idle standard-cell power | ≤ 15% of sustained | 5.8% of sustained (6.66 of 115.42 mW, standard cells) | r24, `tests/power` |
+| Virus power | above sustained | 1.154 times sustained (133.18 of 115.42 mW, standard cells) | r24, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r24 sign-off |
+| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.1 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,460, and 315 tie cells (2.15% with them) | r24, floorplan check |
 
 ## Sign-off
 
-The sign-off run of run r23's `make signoff` (`signoff run
+The sign-off run of run r24's `make signoff` (`signoff run
 signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF
 PASS with these results by check.
 
@@ -86,11 +79,11 @@ PASS with these results by check.
 | mutants | pass | 26 of 30 over all modules (85% needed), 16 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 24 of 24 items |
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
-| power | pass | 176.9 mW in the virus window (typical corner), 100% of 276,796 pins annotated |
-| ir | pass | 0.58% on VDD, 0.51% on VSS (limit 1.6%) |
+| power | pass | 175.7 mW in the virus window (typical corner), 100% of 276,752 pins annotated |
+| ir | pass | 0.55% on VDD, 0.50% on VSS (limit 1.6%) |
 | drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.119 ns and hold +0.043 ns at worst |
-| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[47]` 0.547 ns against 0.595 ns, SRAM output `u_lib.u_macro/A_DOUT[7]` 49.22 fF against 64 fF, fanout 8 against 8 (`_122545_/Y`); every timed port meets a buffer |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.310 ns and hold +0.025 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[44]` 0.553 ns against 0.595 ns, flop output `u_inv.notice_data[2]` 290.1 fF against 300 fF, fanout 6 against 8; every timed port meets a buffer |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
 | goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
 | record | written | 22 figures |
@@ -100,35 +93,36 @@ sign-off report:
 
 | Mode | Corner | Setup | Worst setup path | Hold |
 |---|---|---|---|---|
-| func, mbist | slow | +0.119 | `in_data[60]` to `u_ingest.reg_rd_tag[6]` | +0.061 |
-| func, mbist | typ | +1.904 | `out_ready` to `u_egress.idle` | +0.065 |
-| func, mbist | fast | +2.652 | `out_ready` to `u_egress.out_data[20]` | +0.043 |
-| shift | slow | +2.289 | `rst_n` to `u_regs.entry_header[30]` | +0.061 |
-| shift | typ | +4.804 | as shift slow | +0.065 |
-| shift | fast | +6.173 | `rst_n` to `u_inv.inv_wdata[129]` | +0.043 |
+| func, mbist | slow | +0.310 | `u_inv.u_fma.s3_magnitude[42]` to `u_inv.u_fma.s4_sticky` | +0.042 |
+| func, mbist | typ | +1.957 | `out_ready` to `u_egress.idle` | +0.037 |
+| func, mbist | fast | +2.686 | `out_ready` to `u_egress.idle` | +0.025 |
+| shift | slow | +3.327 | `rst_n` to `u_corr.g_lane[3].u_lane.write_data[29]` | +0.042 |
+| shift | typ | +5.313 | `rst_n` to `u_inv.order[1]` | +0.037 |
+| shift | fast | +6.394 | as shift typ | +0.025 |
 
-TNS is 0 in every mode and corner. The worst hold path at the slow and
-typical corners ends at an SRAM data input, `u_corr2.u_macro` from
-`u_corr.g_lane[2].u_lane.write_data[39]`, and at the fast corner at
-`u_inv3.u_macro` from `u_inv.inv_wdata[207]`. The shift mode's setup paths
-from `rst_n` are bounded by the 8.333 ns reset exception. `scan_en`, timed
-in shift mode since run r23, has +19.24 ns of setup slack at the slow corner
-and +0.27 ns of hold slack at the fast corner (an OpenSTA query of the final
-database, runs/r23_defect_mends.rst, section 5).
+TNS is 0 in every mode and corner. The worst hold path at the slow corner
+ends at an SRAM data input, `u_corr2.u_macro` from
+`u_corr.g_lane[2].u_lane.write_data[22]`, and at the typical and fast
+corners at `u_inv0.u_macro` from `u_inv.inv_wdata[15]`. The shift mode's
+setup paths from `rst_n` are bounded by the 8.333 ns reset exception.
+`scan_en`, timed in shift mode, has +19.24 ns of setup slack at the slow
+corner and +0.25 ns of hold slack at the fast corner (an OpenSTA query of
+the final database with the sign-off parasitics, runs/r24_mbist_access.rst,
+section 5).
 
 The project's own checks ran on the same final netlist and layout, in
-run r23's `make signoff`, except where the row names another run.
+run r24's `make signoff`, except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
 | Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,234 to 1,235 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
 | MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: 5 runs; all 15 macros clean twice, the inverted compare fails all 15, a stuck-at-1 (macro 13, word 333, bit 11) and a stuck-at-0 (macro 0, word 77, bit 5) found |
 | Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,091 cycles checked, 0 unknown, `in_ready` high 516 edges after each release (with `in_valid` offered), IDCODE 0x14854001 read at power-on |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 6.0% of sustained, virus 1.155 times sustained, 100.0% of the pins annotated |
-| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.9% (53 ± 3% allowed), 105 complete clusters, 145.2 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of the pins annotated |
+| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.9% (53 ± 3% allowed), 105 complete clusters, 145.1 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
 | Access points of spare and revision pins | `make check-spare-access` | pass: 3,586 pins of 1,365 spare and 16 revision cells, 1,163 of them open |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r23_ir.png`: worst VDD 6.92 mV at (416, 798) µm, VSS 6.14 mV at (613, 801) µm, no region over the 19.2 mV criterion |
-| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.338 of the limit (a cell's VDD pin on Metal1), 0.289 at the TopMetal2 pins, pins carry 147.41 mA against 147.50 mA from the power |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r24_ir.png`: worst VDD 6.62 mV at (694, 798) µm, VSS 6.05 mV at (548, 794) µm, no region over the 19.2 mV criterion |
+| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.287 of the limit (the VSS TopMetal2 pin), 0.276 in a cell's VDD followpin on Metal1, pins carry 146.42 mA against 146.67 mA from the power |
 | Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd`, and every signal pin of each timing model but `test_mode` and `scan_out` has an arc (116 pins); `make check-views-fault` plants a lost pin and a `scan_en` without arcs |
 | LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (in CI) |
 | FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (in CI) |
@@ -138,6 +132,29 @@ run r23's `make signoff`, except where the row names another run.
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
+
+## Run r24
+
+Run r24 mends the loss of a register access at an MBIST start
+(runs/r24_mbist_access.rst). The table gives its sign-off runs.
+
+| Run | Commit | Verdict |
+|---|---|---|
+| r24a: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, 07:04 to 08:51 UTC (sign-off run to 08:30) | e51bf58 | SIGNOFF FAIL: 29 passed; rebuilt failed (1 of 4), since the committed timing models were r23's; own checks passed; the new models committed in 4237ef0 |
+| r24: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, from 08:31 UTC (sign-off run 09:51 to 10:20) | 4237ef0 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to r24a's |
+
+The table compares run r24 with run r23.
+
+| Figure | Run r23 | Run r24 |
+|---|---|---|
+| Setup at slow / typical / fast, func | +0.119 / +1.904 / +2.652 ns | +0.310 / +1.957 / +2.686 ns |
+| Hold at slow / typical / fast | +0.061 / +0.065 / +0.043 ns | +0.042 / +0.037 / +0.025 ns |
+| Logic cells / placed cells | 63,372 / 84,653 | 63,430 / 84,646 |
+| Cell area / utilization | 1,372,200 µm² / 52.9% | 1,369,094 µm² / 52.9% |
+| Power in the virus window | 176.9 mW | 175.7 mW |
+| IR drop VDD / VSS | 6.92 / 6.14 mV | 6.62 / 6.05 mV |
+| Current density, worst | 0.338 | 0.287 |
+| Global routing overflow; band A / B Metal2 use | 0; 84.6% / 88.6% | 0; 84.4% / 88.5% |
 
 ## Run r23
 
@@ -386,18 +403,20 @@ stack in a region, or brings the two nets' straps closer than 1.64 µm.
 
 ## Verification
 
-The testbench has nine runs (`sustained`, `virus`, `idle`, `packets`,
-`library`, `resets`, `tap`, `cancel`, `testmode`), all passing on the RTL,
-and on the synthesized and final netlists from random and all-ones starts
-(sign-off's gatesim, runs r11, r12, r14, r16 and r17), with every score packet and notice
+The testbench has twelve runs (`sustained`, `virus`, `idle`, `packets`,
+`library`, `resets`, `tap`, `cancel`, `testmode`, `wrap`, `order`,
+`crossing`), all passing on the RTL, and on the synthesized and final
+netlists from random and all-ones starts (sign-off's gatesim, run r24),
+with every score packet and notice
 predicted bit for bit by the reference model. `cancel` drives an OSP
 projection that cancels to about 2⁻³² of the FMA product, and `testmode`
 holds `test_mode` high with `scan_en` low and checks that ingest's clock
-gate stays open. The runs reach 97.6% of the RTL's lines and 95.9% of its
-branches (r11, 90% needed). On the RTL of release 1.3 the mutant check
-catches 26 of 30 mutants over all modules (85% needed) and 17 of 20 in
-control logic (70% needed), in CI and in the sign-off of r18b (27 of 30 in
-r11 to r17, on a sample drawn from the earlier RTL). Three survivors change
+gate stays open. `crossing` also offers register reads and writes across
+twelve MBIST starts and checks that each one taken is handled after the
+run. The runs reach 97.6% of the RTL's lines and 96.0% of its branches
+(r24, 90% needed). The mutant check catches 26 of 30 mutants over all
+modules (85% needed) and 16 of 20 in control logic (70% needed), in the
+sign-off of r24. Three survivors of all modules change
 nothing that the ports can show: the library's clock-gate linger timer (the
 specification states no linger, so no bench assertion checks it), the INV3
 all-ones compare (only a memory fault exercises it, and the bench may not
@@ -414,17 +433,11 @@ finding (T1): the queue now stores the two entries that can be filled.
 The pending list (`signoff/pending`) is empty: every check of the sign-off
 passes. The points below are open outside it.
 
-- The spare cells are 1.66% of the synthesized logic cells, within the 2%
+- The spare cells are 1.65% of the synthesized logic cells, within the 2%
   allowed. With the three tie cells that each cluster needs for its 20
   inputs the clusters hold 2.15%. Read as a limit on every cell the
   clusters add, the 2% is exceeded; 97 clusters would meet it, but not the
   150 µm reach (specification, section 8.7).
-- A register read taken in the cycles just before `in_ready` falls for
-  an MBIST start gets no reply. The bench's crossing run saw it when its
-  TCK fall was moved 6 to 14 ns later, on release 1.5's RTL and on the
-  present one alike (runs/r23_defect_mends.rst, section 2). The interface
-  keeps pending replies across a run, so this is a defect. It was not
-  mended, and no test of the bench covers it.
 - A revision change (0x01 to 0x02) was routed on a copy of release 1.5's
   final database (run r22, runs/r22_revision_eco.rst): no cell, pin or
   supply shape moved, sign-off's layout and timing checks passed and the
@@ -437,23 +450,23 @@ passes. The points below are open outside it.
   kept in the tree, outside `make signoff` and CI, and were not run on the
   present layout.
 - The kit's extra DRC rules and the density rules were not run on the GDS
-  of release 1.5 or of run r23, and dynamic IR drop was not analysed.
-- No second build from an empty folder repeated run r23's database. Its
-  slow-corner setup margin, +0.119 ns, is 0.175 ns below
-  release 1.5's, and the repair stage had read +0.249 ns on the same
-  database; the difference was not analysed.
+  of release 1.5, run r23 or run r24, and dynamic IR drop was not analysed.
+- Run r23's sign-off read +0.119 ns of slow-corner setup where
+  its repair stage had read +0.249 ns; that difference was not analysed. In
+  run r24 both read +0.310 ns.
 - Read per µm² of cut area instead of per cut, the worst via (Via4 onto a
-  macro pin) would reach 1.025 of the kit's value on r23 (1.232 on r21b and
+  macro pin) would reach 1.017 of the kit's value on r24 (1.025 on r23, 1.232 on r21b and
   r21c, 1.080 on r20); the
   kit's layout-rule document was not read to settle the reading
   (specification, section 8.6).
-- The slow-corner setup margin is 0.119 ns (0.294 ns in release 1.5). On the placed design the FMA's
+- The slow-corner setup margin is 0.310 ns, on the FMA's stage 3 to 4
+  (`u_inv.u_fma.s3_magnitude[42]` to `u_inv.u_fma.s4_sticky`). On the placed design the FMA's
   stage-3 add and subtracts (76 bits, the borrow selecting the result) came
   within 0.15 ns of the limit (+0.046 ns, ideal clocks), and read +0.437 ns
   on the final database; that stage was not changed and is the next
   candidate for a prefix tree kept through synthesis
-  (runs/r18_lib_paths.rst, section 4). Hold is +0.043 ns at the
-  fast corner and +0.061 ns at the slow one, at an SRAM data input.
+  (runs/r18_lib_paths.rst, section 4). Hold is +0.025 ns at the
+  fast corner and +0.042 ns at the slow one, at an SRAM data input.
 - The weak-driver slew target of the repair stage (0.4 ns) was set in run
   r16 for the zero-flag paths, which no longer exist. It is kept on run
   r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with

@@ -114,7 +114,18 @@ attributes, and its sign-off run, 09:51 to 10:20 UTC, gave::
    SIGNOFF PASS htd: 30 passed; not applicable: frozen, levels, faults, record
 
 with rebuilt 4 of 4 and every figure equal to r24a's. The database thus
-repeats from an empty build folder in another checkout.
+repeats from an empty build folder in another checkout. The whole
+``make signoff`` ended at 10:50 UTC with every own check passed and every
+planted failure failed; ``make check-views-fault``, run apart, rejected
+both planted views.
+
+``signoff run signoff/htd.toml --release -j 8 --out build/release/htd`` on
+the same database, at commit d1f0cf9 (this record's figures committed),
+10:21 to 10:51 UTC, gave::
+
+   SIGNOFF PASS htd: 31 passed; not applicable: frozen, levels, faults
+
+with rebuilt 4 of 4 and record 24 of 24.
 
 4 Filter-update time in RTL simulation
 ======================================

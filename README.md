@@ -27,12 +27,15 @@ now take the core reset. The bench's crossing run checks reads and writes
 across twelve MBIST starts, and fails on run r23's RTL.
 
 The sign-off run is `make signoff NUM_CORES=12` of commit 4237ef0 in a
-fresh checkout whose build folder began empty, from 08:31 UTC on
-2026-12-25 (its sign-off run 09:51 to 10:20 UTC): SIGNOFF PASS (30 passed, among them rebuilt 4 of 4), and the
+fresh checkout whose build folder began empty, 08:31 to 10:50 UTC on
+2026-12-25 (its sign-off run 09:51 to 10:20): SIGNOFF PASS (30 passed, among them rebuilt 4 of 4), and the
 project's own checks passed. Run r24a, the same build of commit e51bf58
 before the new timing models were committed, gave the same final DEF
 (checkout paths in source attributes aside) and the same sign-off figures,
-so the database repeats from an empty folder. Release 1.5 (tag `v1.5`) is
+so the database repeats from an empty folder. `signoff run signoff/htd.toml
+--release -j 8` on the same database, at commit d1f0cf9, 10:21 to 10:51
+UTC, gave SIGNOFF PASS (31 passed, among them rebuilt 4 of 4 and record 24
+of 24). Release 1.5 (tag `v1.5`) is
 described below. `make revision-eco` (run r22) ran at commit 7a59d44 on
 release 1.5's database and is outside `make signoff` and CI.
 
@@ -141,7 +144,8 @@ Run r24 mends the loss of a register access at an MBIST start
 | Run | Commit | Verdict |
 |---|---|---|
 | r24a: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, 07:04 to 08:51 UTC (sign-off run to 08:30) | e51bf58 | SIGNOFF FAIL: 29 passed; rebuilt failed (1 of 4), since the committed timing models were r23's; own checks passed; the new models committed in 4237ef0 |
-| r24: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, from 08:31 UTC (sign-off run 09:51 to 10:20) | 4237ef0 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to r24a's |
+| r24: `make signoff NUM_CORES=12` from an empty build folder in a fresh checkout, 08:31 to 10:50 UTC (sign-off run 09:51 to 10:20) | 4237ef0 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to r24a's; own checks passed, and every planted failure failed |
+| r24: `signoff run signoff/htd.toml --release -j 8 --out build/release/htd`, on the same database, 10:21 to 10:51 UTC | d1f0cf9 | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 
 The table compares run r24 with run r23.
 

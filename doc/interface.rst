@@ -226,8 +226,12 @@ Case                               Outcome
 register write and a strip start   input order decides, as section 3 gives
 signature load and the filter      the load is held until the library reads end; the set
 computation's library reads        uses the version that its notice gives
-register reply and score packet    a packet in flight is finished first; at a packet
-                                   boundary a notice goes first, then a reply, then a score
+register reply and score packet    a packet in flight is finished first; the next is chosen
+                                   when the last beat of the one before enters the two-beat
+                                   output queue (if none waits then, the first to arrive),
+                                   a notice first, then a reply, then a score, so while
+                                   ``out_ready`` is low a notice or reply that arrives later
+                                   follows the packet already chosen
 two register reads                 replies in request order
 MBIST start and traffic            see section 7
 core reset and traffic             see section 8

@@ -379,8 +379,11 @@ that scoring does not use.
 5.6 Egress, registers, MBIST and TAP
 ------------------------------------
 
-Egress sends score packets, register replies and notices, choosing at each
-packet boundary a notice first, then a reply, then a score. The register unit
+Egress sends score packets, register replies and notices. It chooses the next
+packet when the last beat of the one before enters its two-beat output
+queue (if none waits then, the first to arrive), a notice first, then a
+reply, then a score, so while out_ready is low a notice or reply that arrives
+later follows the packet already chosen. The register unit
 holds the configuration and error counters and a four-entry reply queue. The
 MBIST controller runs March C- through the macros' BIST ports in four
 groups, and the TAP gives access to it, as the interface document describes.

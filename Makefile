@@ -244,7 +244,7 @@ HTD_HOTSPOTS ?=
 export HTD_HOTSPOTS
 
 $(POST_STAMPS)/hotspot.in: $(POST_STAMPS)/cts.done FORCE
-	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in flow/hotspot.tcl flow/hotspots.tcl \
+	@scripts/stamp.sh $@ $(POST_STAMPS)/cts.in flow/hotspot.tcl flow/hotspots.tcl flow/diodes.tcl \
 	  $(if $(HTD_HOTSPOTS),hotspots="$(HTD_HOTSPOTS)")
 
 $(POST_STAMPS)/hotspot.done: $(POST_STAMPS)/hotspot.in

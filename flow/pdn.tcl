@@ -21,7 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring   -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 2.0
+# The rings are 5 um apart, since the kit wants 5 um beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um (TM2.bR).
+add_pdn_ring   -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.0
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 

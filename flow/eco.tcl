@@ -265,6 +265,81 @@ proc repair_clock_slew {} {
 }
 
 # -----------------------------------------------------------------------------
+# Antenna diodes out of the fanout count
+# -----------------------------------------------------------------------------
+
+# The resizer counts an antenna diode's pin as a load against the kit's
+# fanout limit of 8, which sign-off counts without diodes. With diodes at the
+# SRAM pins and those of the router's antenna repair, repair_design split
+# nets of five real loads and drove the split part with an sg13g2_buf_1 on a
+# long wire, estimated from placement until the next extraction (run r25's
+# first attempt: 1.28 ns on that buffer, -0.184 ns once routed, on an MBIST
+# compare path). So the diodes are taken off their nets for repair_design,
+# and each is then joined to the net that the input next to it is on by
+# then, the one it protects.
+
+proc detach_diodes {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      continue
+    }
+    set diode ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set diode $iterm
+      }
+    }
+    if {$diode eq "" || [$diode getNet] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e30
+    foreach sink [[$diode getNet] getITerms] {
+      set sink_inst [$sink getInst]
+      if {![$sink isInputSignal] || [[$sink_inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      set pin [$sink getBBox]
+      set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $sink
+      }
+    }
+    # A diode on a net with no other input (one that protects a driver's
+    # wire alone) goes back onto the same net.
+    if {$nearest eq ""} {
+      lappend detached [list $diode [$diode getNet]]
+    } else {
+      lappend detached [list $diode $nearest]
+    }
+    $diode disconnect
+  }
+  utl::info FLW 1111 "[llength $detached] antenna diodes taken off their nets for repair_design"
+  return $detached
+}
+
+proc attach_diodes {detached} {
+  foreach pair $detached {
+    lassign $pair diode sink
+    if {[string match *dbNet* $sink]} {
+      set net $sink
+    } else {
+      set net [$sink getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 1112 "the input beside diode [[$diode getInst] getName] has no net"
+    }
+    $diode connect $net
+  }
+  utl::info FLW 1113 "[llength $detached] antenna diodes joined again to the net of the input beside each"
+}
+
+# -----------------------------------------------------------------------------
 # Slew and capacitance misses on extracted parasitics
 # -----------------------------------------------------------------------------
 
@@ -848,7 +923,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_extracted_electrical
   repair_macro_output_load
   buffer_slow_drivers $slow_drivers
+  set detached [detach_diodes]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  attach_diodes $detached
   # On the routed database the setup repair sizes cells and swaps pins, and
   # inserts no buffer: its rebuffer move strung 27 sg13g2_buf_1 in series
   # (3 ns) on one path in run r16's first attempt, which then missed by

@@ -379,6 +379,7 @@ ImageMagick's `convert`.
 | `make revision-eco REVISION=HH` | a metal-only change of the revision on a copy of the final database in `build/revision_eco` (`flow/revision_eco.tcl`), the flow's final report and GDS, then the DEF comparison with the released layout and its planted case (`make revision-eco-compare`), sign-off's layout and timing checks on the result, and the reset bench reading the new ID register and IDCODE and rejecting them against revision 01 (55 minutes on 4 threads, run r22) |
 | `make revision-image` | revision bits 0 and 1 with their nets, before and after that change, side by side |
 | `make -C tests/hotspot check` | the hot-spot stage on the placed database with two regions: each net must get a new strap, complete via stacks and its spacing to the other net (about 6 minutes with `check-wrong`) |
+| `make layout-checks` | the kit's rules that sign-off leaves out, on the final GDS (`flow/layout_checks.mk`): `make top-metal-drc`, the kit's main deck on its TopVia1, TopMetal1, TopVia2 and TopMetal2 tables with the recommended rules (TM2.bR among them), and `make antenna-strict`, a stricter run-time copy of the kit's antenna deck in which a diode or driver protects a gate only from the metal that joins it; each has a `-wrong` target, a TopMetal2 line planted 2 µm beside the ring and the GDS without its antenna diodes, that must fail; all four run in `make signoff` |
 | `make current-density`, `make current-density-wrong` | the supply grid's current density at 1.25 times the last sign-off IR run's currents against the technology LEF's limits, and its two planted failures; both run in `make signoff` |
 | `bash .ci/run` | what CI runs: sign-off of sources, bench, coverage and mutants, the model, converter and FMA tests, the equivalence proofs, the revision test, the flow through global placement, the hot-spot stage test and `signoff --early` on the placed database |
 

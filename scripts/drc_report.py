@@ -27,7 +27,11 @@ NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 
 
 def value_points(text):
-    """Points of a marker value, in um, or None for a value with no shape"""
+    """Points of a marker value, in um, or None for a value with no shape.
+    A value may carry a tag, as '[#m2_ratio] float: 12.5'."""
+    tagged = re.match(r"^\[#\w+\]\s*(.*)$", text.strip())
+    if tagged:
+        text = tagged.group(1)
     kind, _, body = text.partition(":")
     kind = kind.strip()
     if kind in ("edge-pair", "edge", "polygon", "box", "path"):
@@ -38,6 +42,27 @@ def value_points(text):
     if kind in ("float", "text", "int", "string"):
         return None
     fatal(f"unparsed marker value: {text}")
+
+
+# The antenna deck's markers carry each layer's ratio and the cumulative
+# ones as tagged values; the one that a rule judges is named here.
+RULE_RATIO = {
+    "Ant.b_Metal1": "m1_ratio", "Ant.b_Metal2": "sum_m1_m2", "Ant.b_Metal3": "sum_m1_m3",
+    "Ant.b_Metal4": "sum_m1_m4", "Ant.b_Metal5": "sum_m1_m5", "Ant.b_TopMetal1": "sum_m1_tm1",
+    "Ant.b_TopMetal2": "sum_m1_tm2", "Ant.d_Via1": "sum_v1", "Ant.d_Via2": "sum_v1_v2",
+    "Ant.d_Via3": "sum_v1_v3", "Ant.d_Via4": "sum_v1_v4", "Ant.d_TopVia1": "sum_v1_tv1",
+    "Ant.d_TopVia2": "sum_v1_tv2",
+}
+
+
+def tagged_values(extras):
+    """{tag: value} of a marker's tagged float values"""
+    found = {}
+    for text in extras:
+        match = re.match(rf"^\[#(\w+)\]\s*float:\s*({NUMBER})$", text)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    return found
 
 
 def read_def_macros(def_path, lef_paths):
@@ -138,7 +163,13 @@ def main():
                 if x0 <= cx <= x1 and y0 <= cy <= y1:
                     where = f" in {macro}"
                     break
-            extra = f" [{'; '.join(extras)}]" if extras else ""
+            tags = tagged_values(extras)
+            if name in RULE_RATIO and RULE_RATIO[name] in tags:
+                extra = f", ratio {tags[RULE_RATIO[name]]:.1f}"
+            elif extras and not tags:
+                extra = f" [{'; '.join(extras)}]"
+            else:
+                extra = ""
             print(f"  at ({cx:.2f}, {cy:.2f}), {max(xs) - min(xs):.2f} x {max(ys) - min(ys):.2f} um{where}{extra}")
         if len(found) > args.list:
             print(f"  and {len(found) - args.list} more")

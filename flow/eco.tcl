@@ -269,57 +269,62 @@ proc repair_clock_slew {} {
 # -----------------------------------------------------------------------------
 
 # The resizer counts an antenna diode's pin as a load against the kit's
-# fanout limit of 8, which sign-off counts without diodes. With diodes at the
-# SRAM pins and those of the router's antenna repair, repair_design split
-# nets of five real loads and drove the split part with an sg13g2_buf_1 on a
-# long wire, estimated from placement until the next extraction (run r25's
-# first attempt: 1.28 ns on that buffer, -0.184 ns once routed, on an MBIST
-# compare path). So the diodes are taken off their nets for repair_design,
-# and each is then joined to the net that the input next to it is on by
-# then, the one it protects.
+# fanout limit of 8, which sign-off counts without diodes. With the diodes of
+# the router's antenna repair, repair_design split nets of five real loads
+# and drove the split part with an sg13g2_buf_1 on a long wire, estimated
+# from placement until the next extraction (run r25's first attempt: 1.28 ns
+# on that buffer, -0.184 ns once routed, on an MBIST compare path). So on
+# each net over the limit with its diodes counted, the diodes are taken off
+# for repair_design, and each is then joined to the net that the input next
+# to it is on by then, the one it protects. Only those nets: a net whose
+# pins change loses its extracted parasitics to the placement estimate, and
+# taking the diodes off every net (the second attempt) left hold at two SRAM
+# data inputs repaired on estimates, -0.119 ns once routed.
 
 proc detach_diodes {} {
   set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set diode ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set diode $iterm
-      }
-    }
-    if {$diode eq "" || [$diode getNet] eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e30
-    foreach sink [[$diode getNet] getITerms] {
-      set sink_inst [$sink getInst]
-      if {![$sink isInputSignal] || [[$sink_inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    set diodes {}
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [$sink getBBox]
-      set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $sink
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } else {
+        lappend inputs $iterm
       }
     }
-    # A diode on a net with no other input (one that protects a driver's
-    # wire alone) goes back onto the same net.
-    if {$nearest eq ""} {
-      lappend detached [list $diode [$diode getNet]]
-    } else {
-      lappend detached [list $diode $nearest]
+    if {[llength $diodes] == 0 || [llength $diodes] + [llength $inputs] <= $::max_fanout} {
+      continue
     }
-    $diode disconnect
+    incr nets
+    foreach diode $diodes {
+      set box [[$diode getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # A diode on a net with no other input (one that protects a driver's
+      # wire alone) goes back onto the same net.
+      set nearest $net
+      set best 1e30
+      foreach sink $inputs {
+        set pin [$sink getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $sink
+        }
+      }
+      lappend detached [list $diode $nearest]
+      $diode disconnect
+    }
   }
-  utl::info FLW 1111 "[llength $detached] antenna diodes taken off their nets for repair_design"
+  utl::info FLW 1111 "[llength $detached] antenna diodes taken off $nets nets over the fanout limit with them counted"
   return $detached
 }
 

@@ -83,7 +83,7 @@ check-wrong: inputs
 	grep -q "no new via stack" $(BUILD)/unchanged_check.txt
 	sed '/dbSBox_create $$swire $$strap_layer /d' $(STAGE) > $(BUILD)/wrong_stage/hotspot.tcl
 	! cmp -s $(STAGE) $(BUILD)/wrong_stage/hotspot.tcl
-	cp $(ROOT)/flow/hotspots.tcl $(BUILD)/wrong_stage/hotspots.tcl
+	cp $(ROOT)/flow/hotspots.tcl $(ROOT)/flow/diodes.tcl $(BUILD)/wrong_stage/
 	$(call run_stage,$(BUILD)/wrong,$(BUILD)/wrong_stage/hotspot.tcl)
 	! $(call check_run,$(call results,$(BUILD)/wrong)/4_1_cts.odb,$(call results,$(BUILD)/wrong)/4_cts.odb,$(BUILD)/wrong_check.txt)
 	grep "^COUNT" $(BUILD)/wrong_check.txt

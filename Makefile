@@ -360,15 +360,17 @@ $(ECO_DIR)/reports/htd_spares.png: $(ECO_STAMPS)/eco.done scripts/spare_image.tc
 
 # The whole sign-off run and the project's own checks of the final netlist
 # and layout, the kit's rules that sign-off leaves out among them
-# (flow/layout_checks.mk). Hours of work, so it stays out of CI. The hand-off views are
-# built first, since sign-off compares the committed abstract and timing
-# models with them ([[rebuilt]] in signoff/htd.toml).
+# (flow/layout_checks.mk). Hours of work, so it stays out of CI. The hand-off
+# views are built first, since sign-off compares the committed abstract and
+# timing models with them ([[rebuilt]] in signoff/htd.toml). Five jobs run
+# side by side, so that the two antenna decks (half an hour each, on about
+# one core) never hold back the views and the sign-off run.
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run own-checks final-floorplan-check ir-map
 
 signoff: eco
-	status=0; $(MAKE) -k -j 3 signoff-run own-checks final-image spare-image check-views layout-checks || status=$$?; \
+	status=0; $(MAKE) -k -j 5 signoff-run own-checks final-image spare-image check-views layout-checks || status=$$?; \
 	  $(MAKE) -k ir-map current-density current-density-wrong || status=$$?; exit $$status
 
 signoff-run: $(ECO_STAMPS)/eco.done views

@@ -345,14 +345,27 @@ $(ECO_DIR)/reports/htd_final.png: $(ECO_STAMPS)/eco.done scripts/layout_image.tc
 	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb HTD_IMAGE=$(CURDIR)/$@ \
 	  openroad -no_splash -exit scripts/layout_image.tcl
 
+# $(call highlight_image,AREA,SCRIPT): a picture of an area of the final
+# layout (x0 y0 x1 y1 in um), with what SCRIPT selects highlighted
+define highlight_image
+@mkdir -p $(dir $@)
+QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(FINAL_ODB) HTD_IMAGE=$(CURDIR)/$@ HTD_IMAGE_AREA="$(1)" openroad -gui -no_splash $(2)
+endef
+
 # Six spare clusters in band A, highlighted, on the final layout
 .PHONY: spare-image
 spare-image: $(ECO_DIR)/reports/htd_spares.png
 
 $(ECO_DIR)/reports/htd_spares.png: $(ECO_STAMPS)/eco.done scripts/spare_image.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen HTD_IMAGE_ODB=$(CURDIR)/$(FINAL_ODB) HTD_IMAGE=$(CURDIR)/$@ \
-	  HTD_IMAGE_AREA="1150 1260 1660 1530" openroad -gui -no_splash scripts/spare_image.tcl
+	$(call highlight_image,1150 1260 1660 1530,scripts/spare_image.tcl)
+
+# Antenna diodes in front of INV2's address and control pins, highlighted,
+# with their signal wires, on the final layout
+.PHONY: diode-image
+diode-image: $(ECO_DIR)/reports/htd_diodes.png
+
+$(ECO_DIR)/reports/htd_diodes.png: $(ECO_STAMPS)/eco.done scripts/diode_image.tcl
+	$(call highlight_image,2360 1745 2480 1795,scripts/diode_image.tcl)
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -521,7 +534,7 @@ current-density:
 
 current-density-wrong:
 	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)/doubled/ir
-	sed 's/^\( *NEW TopMetal2\) 10000 \(+ SHAPE RING ( 6240 11240 )\)/\1 1000 \2/' \
+	sed 's/^\( *NEW TopMetal2\) 10000 \(+ SHAPE RING ( 3240 8240 )\)/\1 1000 \2/' \
 	  $(ECO_RESULTS)/6_final.def > $(DENSITY_DIR)/narrowed.def
 	! cmp -s $(ECO_RESULTS)/6_final.def $(DENSITY_DIR)/narrowed.def
 	! python3 scripts/current_density.py $(SIGNOFF_OUT) --def $(DENSITY_DIR)/narrowed.def $(DENSITY_ARGS) \

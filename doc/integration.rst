@@ -10,8 +10,8 @@ htd block: integration
 =======
 
 The htd block is one flat hard block in the IHP SG13G2 kit. It holds 15 kit
-SRAMs in four rows and, in run r24, 84,646 placed standard cells besides
-filler at 52.9% utilization, among them 1,365 spare and tie
+SRAMs in four rows and, in run r25, 89,237 placed standard cells besides
+filler at 53.3% utilization, among them 4,449 antenna diodes and 1,365 spare and tie
 cells for metal-only ECOs (section 10). Signals route on Metal2 to Metal5,
 and the power grid uses Metal1 and Metal5 to TopMetal2 over the whole core.
 The pixel stream enters on the west edge, scores leave on the east edge,
@@ -20,19 +20,22 @@ and their protocols are given in the interface document (htd block:
 interfaces), and the grid is derived in the specification (htd block:
 specification), section 8.
 
-The block is signed off at run r24, which keeps register accesses taken
-before an MBIST start and lays the block out again. Its abstract, and with
-it every pin and supply pin position, is the same as in runs r14 to r23, and
-the committed timing models are those of run r24. Figures of sections 2 to 8
-that a later run can change are given for run r18b, the layout of releases
-1.3 and 1.4, unless another run is named with them; sections 9 to 11 give
-r24's.
+The block is signed off at run r25, which puts antenna diodes at the
+SRAMs' pins and sets the supply rings 5 µm apart. Its abstract differs from
+that of runs r14 to r24 only in the VDD ring and its five pins, 3 µm
+further out, and in the obstruction's north edge (section 2); every signal
+pin is where it was. The committed abstract and timing models are those of
+run r25. Figures of sections 2 to 8 that a later run can change are given
+for run r18b, the layout of releases 1.3 and 1.4, unless another run is
+named with them; sections 9 to 11 give r25's.
 
 2 Outline
 =========
 
 The die is a 3:2 rectangle whose margin holds the supply rings. Its sizes in
-r16's final layout (the same as r14's) are listed below.
+run r25's final layout are listed below. Die, core, margin and the VSS ring
+are as in runs r14 to r24; the VDD ring lies 3 µm further out since r25,
+so that the two rings stand 5 µm apart.
 
 ========================= ============================================
 Item                      Value
@@ -43,7 +46,7 @@ Core                      (30.24, 30.24) to (2,986.08, 1,980.72) µm,
                           2,955.84 × 1,950.48 µm (5.77 mm²)
 Margin                    30.24 µm on every side
 VDD ring (outer)          TopMetal1 and TopMetal2, 10 µm wide, from
-                          6.24 to 16.24 µm inside the die edge
+                          3.24 to 13.24 µm inside the die edge
 VSS ring (inner)          TopMetal1 and TopMetal2, 10 µm wide, from
                           18.24 to 28.24 µm inside the die edge
 Signal layers             Metal2 to Metal5
@@ -55,7 +58,7 @@ Supply layers             Metal1 rails, Metal5, TopMetal1 and TopMetal2
 The grid's straps cover the core on TopMetal1 and TopMetal2, and the rings
 and rail ends fill the margin. The abstract (the LEF view) obstructs Metal1
 to Metal5 over the block, from the south edge up to the outer edge of the
-north VDD ring (y = 2,004.72 µm), which leaves a strip of 6.24 µm along the
+north VDD ring (y = 2,007.72 µm), which leaves a strip of 3.24 µm along the
 north edge of the die unobstructed. On TopMetal1 and TopMetal2 it obstructs
 only the supply ring and straps, cut back at the supply pins, so that a chip
 wire can reach the supply pins and cross the block between the straps on
@@ -98,17 +101,18 @@ west edge and the formatter across the die.
 
 Each supply net has five pins on TopMetal2, three on the north side of its
 ring and two on the south side. Every pin is 12.0 µm along the edge and
-10.0 µm across (the ring's width). The pin centres in r16's final layout are
-listed below.
+10.0 µm across (the ring's width). The pin centres in run r25's final layout
+are listed below; the VSS pins are where they were in runs r14 to r24, and
+the VDD pins lie 3 µm further out, with their ring.
 
 ====== ====== ========== ===========
 Net    Side   x (µm)     y (µm)
 ====== ====== ========== ===========
-VDD    north  502.82     1,999.72
-VDD    north  1,508.16   1,999.72
-VDD    north  2,513.50   1,999.72
-VDD    south  754.08     11.24
-VDD    south  2,262.24   11.24
+VDD    north  502.82     2,002.72
+VDD    north  1,508.16   2,002.72
+VDD    north  2,513.50   2,002.72
+VDD    south  754.08     8.24
+VDD    south  2,262.24   8.24
 VSS    north  502.82     1,987.72
 VSS    north  1,508.16   1,987.72
 VSS    north  2,513.50   1,987.72
@@ -397,17 +401,17 @@ Fast        1.32 V, −40 °C       1.32 V, −55 °C       12% under nominal
 =========== ==================== ==================== ==========================
 
 The kit characterizes its SRAMs at −55 °C for the fast corner, and the fast
-corner pairs them with −40 °C cells. The worst slack of r24's sign-off run
+corner pairs them with −40 °C cells. The worst slack of r25's sign-off run
 in func mode at each corner is given below, the layout of the committed
-timing models (run r23: +0.119, +1.904 and +2.652 ns setup; +0.061, +0.065
-and +0.043 ns hold).
+timing models (run r24: +0.310, +1.957 and +2.686 ns setup; +0.042, +0.037
+and +0.025 ns hold).
 
 =========== =============== ==============
 Corner      Setup (ns)      Hold (ns)
 =========== =============== ==============
-Slow        +0.310          +0.042
-Typical     +1.957          +0.037
-Fast        +2.686          +0.025
+Slow        +0.237          +0.054
+Typical     +2.007          +0.028
+Fast        +2.727          +0.016
 =========== =============== ==============
 
 A timing model holds only the arcs at the ports. The chip's timing does not
@@ -534,19 +538,22 @@ layout, which has not been tried.
 11 Known limitations
 ====================
 
-The block is signed off at run r24, with an empty pending list. The points
+The block is signed off at run r25, with an empty pending list. The points
 below remain for the chip team.
 
-The most loaded output in r24 at the slow corner is the flip-flop
-``u_inv.notice_data[2]``, with 290.1 fF against its 300 fF limit, and the
-worst SRAM output (``u_inv3`` ``A_DOUT[48]``) carries 43.53 fF against 64 fF
-at the typical corner. The setup margin at the slow corner is 0.310 ns and
-the hold margin at the fast corner 0.025 ns, both inside the block. The
-kit's 272 extra DRC rules ran to their end on r18b's GDS, the layout of
-release 1.4, with no marker (run r20, section 3); the GDS of run r24 was not
-run through them. The density checks were not run, and dynamic IR drop was
-not analysed. Current density is within the kit's limits at 1.25 times the
-virus's power (4.4, r18b; 0.287 of the limit at worst in r24). A metal-only revision change was routed on a copy of
+The worst SRAM output in r25 at the slow corner (``u_corr0`` ``A_DOUT[5]``)
+carries 51.17 fF against 64 fF. The setup margin at the slow corner is
+0.237 ns, on input-port paths into ingest that carry the port budgets of
+section 7, and the hold margin at the fast corner 0.016 ns, at an SRAM
+address input. The kit's 272 extra DRC rules ran to their end on r18b's
+GDS, the layout of release 1.4, with no marker (run r20, section 3); the
+GDS of runs r24 and r25 was not run through them. Of the kit's recommended
+rules, those of its four top-metal tables pass on r25's GDS, TM2.bR among
+them, and a stricter copy of its antenna deck, which counts the SRAMs' own
+wire and gates and a diode only from the layer that joins it, finds no
+marker. The density checks were not run, and dynamic IR drop was not
+analysed. Current density is within the kit's limits at 1.25 times the
+virus's power (4.4, r18b; 0.310 of the limit at worst in r25). A metal-only revision change was routed on a copy of
 release 1.5's final database (run r22, 10.2); no spare has been taken into
 use there. The access to
 the VSS pins (4.1) is not an item of the pending list.

@@ -537,8 +537,11 @@ Signals route on Metal2 to Metal5, so the grid carries its current on
 TopMetal1 and TopMetal2. The grid has Metal1 followpins, Metal5 horizontal
 straps over the bands and over every macro row (crossing the macros' Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes), TopMetal1 vertical straps and
-TopMetal2 horizontal straps, with a core ring on TopMetal1 and TopMetal2. A
-via stack joins each rail to every TopMetal1 strap of its net that crosses
+TopMetal2 horizontal straps, with a core ring on TopMetal1 and TopMetal2. The
+ring's two nets are 10 µm wide and stand 5 µm apart (VSS inside, 2 µm from
+the core; VDD outside), since the kit wants 5 µm beside a TopMetal2 line
+wider than 5 µm over a run of more than 50 µm (its recommended rule TM2.bR).
+A via stack joins each rail to every TopMetal1 strap of its net that crosses
 it. The Metal5 straps over the bands run along the middle of a row, clear of
 the rails, and join TopMetal1 only. Each supply net has five pins on
 TopMetal2, three on the north edge and two on the south edge, which are the
@@ -892,6 +895,42 @@ The RTL of the same revision swaps
 the bit's module in ``rtl/htd_revision.sv`` (``htd_revision_one`` for 1,
 ``htd_revision_zero`` for 0), so that the RTL, the netlist and the layout
 agree.
+
+8.9 Antenna diodes
+------------------
+
+The SRAMs' abstracts give the router neither the wire inside an SRAM nor
+its gates, so the router's antenna check (``check_antennas``) passes nets
+across an SRAM's edge that break the kit's antenna rule in the GDS, and each
+new route moves such faults to other nets. In manufacture a diode, or a
+driver's diffusion, protects a gate only once a layer joins it to the gate.
+So the flow (``flow/diodes.tcl``, in the hot-spot stage before global
+routing) puts an ``sg13g2_antennanp`` on every net that crosses an SRAM's
+edge, where its gates are:
+
+- one in front of each SRAM input pin, in the first free row past the
+  halo, so that a short Metal2 wire, the pin's own layer, joins it to the
+  pin;
+- one beside each standard-cell input that an SRAM output drives.
+
+In run r25 these are 4,246 diodes: 3,510 at the input pins of the 15 SRAMs
+and 736 beside the inputs that SRAM outputs drive. The router's antenna
+repair adds its own where ``check_antennas`` finds a fault (125 at global
+routing, 46 at detailed routing and 32 in the repair stage in r25, 4,449
+diodes in all). The repair stage takes the
+diodes off the nets that exceed the fanout limit only with them counted
+while its ``repair_design`` runs, since sign-off counts fanout without
+diodes.
+
+The final GDS is checked with a stricter run-time copy of the kit's antenna
+deck (``make antenna-strict``), in which a layer's metal or via area counts
+against the limit of an unprotected gate (200 for metal, 20 for vias)
+unless a diode or driver of more than 0.16 µm² is joined to the gate by that
+layer and those below it. The kit's deck instead counts a diode for every
+layer once any layer joins it, and then allows 20,000. The strict copy
+reads the gates and wire inside the SRAMs too. On r25's GDS it finds no
+marker; on the same GDS without its diodes it finds 635 (gate shapes), up
+to 569.5 on Metal4 under INV2 (run r25 record, section 3).
 
 9 Budgets
 =========

@@ -146,5 +146,19 @@ r24a  e51bf58    GDS,         +0.310   0         +0.025   0         0    52.9%, 
 r24   4237ef0    GDS,         +0.310   0         +0.025   0         0    52.9%, 5.77  SIGNOFF PASS from an empty
                  sign-off                                                mm² core     build folder; r24a's
                                                                                       database repeated
+r25a  d687adb    repair on    +0.210   0         −0.145   0         n/a  n/a          diodes at the SRAMs' pins,
+                 routed                                                               rings 5 µm apart; both
+                 database                                                             repair rounds dropped
+                 (stopped)                                                            (diodes in the fanout
+                                                                                      count); stopped
+r25b  bd8cbef    repair round +0.288   0         −0.119   n/a       n/a  as r25a      every diode off its net
+                 (stopped)                                                            for repair_design: hold
+                                                                                      repaired on estimates;
+                                                                                      stopped
+r25   1925671    GDS,         +0.237   0         +0.016   0         0    53.3%, 5.77  diodes off only nets over
+      (views     sign-off                                                mm² core     the fanout limit; SIGNOFF
+      96b1317)                                                                        PASS once the views were
+                                                                                      committed; strict antenna
+                                                                                      and top-metal checks clean
 ===== ========== ============ ======== ========= ======== ========= ==== ============ =============================
 

@@ -7,17 +7,17 @@ htd,bench_sustained_end_ns,7.00796e+06
 htd,bench_sustained_start_ns,2.89557e+06
 htd,bench_virus_end_ns,3.10592e+06
 htd,bench_virus_start_ns,2.8559e+06
-htd,cell_area_um2,1.36909e+06
+htd,cell_area_um2,1.39537e+06
 htd,core_area_um2,5.76531e+06
 htd,die_area_um2,6.0657e+06
 htd,die_aspect,1.49994
-htd,excepted_endpoints,11736
+htd,excepted_endpoints,11750
 htd,exceptions,21
-htd,hold_slack_ns,0.025196
+htd,hold_slack_ns,0.015743
 htd,max_delays_ns,8.333
 htd,period_ns,8.333
-htd,power_mw,175.71
-htd,setup_slack_ns,0.310497
+htd,power_mw,175.851
+htd,setup_slack_ns,0.237178
 htd,synth_cells,133768
-htd,timed_endpoints,92864
-htd,wire_length_um,5.0986e+06
+htd,timed_endpoints,92871
+htd,wire_length_um,5.12885e+06

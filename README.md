@@ -8,9 +8,9 @@ loaded background signatures. Pixels have 60 signed 16-bit bands. The block
 is written in SystemVerilog and implemented flat in the IHP SG13G2 kit at
 120 MHz with 15 kit SRAMs, through OpenROAD-flow-scripts and its own Tcl.
 
-![Routed layout](runs/img/r24_routed.png)
+![Routed layout](runs/img/r25_routed.png)
 
-The routed layout above (run r24) shows the four macro rows:
+The routed layout above (run r25) shows the four macro rows:
 the inversion memories on top, the library, correlation and coefficient
 memories below, with the FMA and inversion sequencer in the upper logic
 band and ingest, correlation and scoring in the lower one. Supply nets are
@@ -19,25 +19,32 @@ hidden.
 ## Status
 
 The block is **signed off** with the code, flow and views of commit
-4237ef0 (run r24, runs/r24_mbist_access.rst). Run r24 mends a defect of
-run r23: a register read or write that the block had taken just before an
-MBIST start was cleared with the data path, so the read got no reply and
-the write never took effect. The ingest registers that hold such an access
-now take the core reset. The bench's crossing run checks reads and writes
-across twelve MBIST starts, and fails on run r23's RTL.
+96b1317 (run r25, runs/r25_antenna_rings.rst). Run r25 mends two faults of
+run r24's GDS that sign-off does not check: four nets into SRAM pins broke
+the kit's antenna rule once the SRAMs' own wire and gates were counted
+(up to 261 against 200), and the two supply rings stood 2 µm apart where
+the kit's recommended rule TM2.bR wants 5 µm. The flow now puts an antenna
+diode in front of every SRAM input pin and beside every input that an SRAM
+output drives, before global routing, and the rings stand 5 µm apart.
+`make layout-checks` runs both rules on the final GDS: the kit's top-metal
+tables with their recommended rules, and a stricter copy of the kit's
+antenna deck; both pass, and both fail on their planted cases. The RTL is
+unchanged.
 
-The sign-off run is `make signoff NUM_CORES=12` of commit 4237ef0 in a
-fresh checkout whose build folder began empty, 08:31 to 10:50 UTC on
-2026-12-25 (its sign-off run 09:51 to 10:20): SIGNOFF PASS (30 passed, among them rebuilt 4 of 4), and the
-project's own checks passed. Run r24a, the same build of commit e51bf58
-before the new timing models were committed, gave the same final DEF
-(checkout paths in source attributes aside) and the same sign-off figures,
-so the database repeats from an empty folder. `signoff run signoff/htd.toml
---release -j 8` on the same database, at commit d1f0cf9, 10:21 to 10:51
-UTC, gave SIGNOFF PASS (31 passed, among them rebuilt 4 of 4 and record 24
-of 24). Release 1.5 (tag `v1.5`) is
-described below. `make revision-eco` (run r22) ran at commit 7a59d44 on
-release 1.5's database and is outside `make signoff` and CI.
+The sign-off run is `make signoff NUM_CORES=12` of commit 96b1317,
+12:44 to 13:25 UTC on 2026-12-26, in the build folder of run r25: every
+layout stage was up to date, so the views, the sign-off run (SIGNOFF PASS,
+30 passed, among them rebuilt 4 of 4), the own checks and the layout checks
+ran again on the database that run r25's first pass had built (commit
+1925671; the build folder began empty at 08:44 for commit d687adb, and the
+repair stage ran again at 11:05 for commit 1925671, the only stage whose
+inputs changed). Every figure of that first pass's sign-off run equals the
+second's. Its `current-density-wrong` target failed, since its planted case
+still named r24's ring; with the case moved to the new ring
+(`make current-density-wrong`, 13:26 UTC) it passes. No from-empty rebuild
+with the new views was run, and no `--release` run. Release 1.5 (tag
+`v1.5`) is described below. `make revision-eco` (run r22) ran at commit
+7a59d44 on release 1.5's database and is outside `make signoff` and CI.
 
 The design is one flat level, so there is no hierarchy to time flat. The
 RTL changed six times since its freeze at d931a49: commit c04947a (INV's
@@ -46,31 +53,31 @@ for each LIB lane, P1), release 1.3 (findings P2 to P4), release 1.5,
 whose revision wrapper `htd_revision` feeds the ID register's bits [7:0]
 and the IDCODE's bits [31:28] (proved equal to release 1.4's read paths),
 commit c777e77, the four mends of run r23, and commit 425e1d2, the
-ingest mend of run r24.
+ingest mend of run r24. Run r25 changed the flow alone.
 
 The table gives each target of the specification against what has been
 measured, and the run that measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.310 ns, TNS 0; typical +1.957 ns, fast +2.686 ns; shift +3.327 ns slow | r24 sign-off |
-| Hold, every corner | slack ≥ 0 | +0.042 ns slow, +0.037 ns typical, +0.025 ns fast, in every mode | r24 sign-off |
-| TCK | 12.5 MHz | met in every mode and corner | r24 sign-off |
-| Scan shift | 25 MHz | met; eight chains of 1,234 to 1,235 flops, shifted on the final netlist; `scan_en` timed, +19.24 ns setup (slow) and +0.25 ns hold (fast) | r24, `tests/scan` |
+| Core clock, setup at slow corner (1.08 V, 125 C) | 120 MHz, slack ≥ 0 | func and mbist +0.237 ns, TNS 0; typical +2.007 ns, fast +2.727 ns; shift +3.261 ns slow | r25 sign-off |
+| Hold, every corner | slack ≥ 0 | +0.054 ns slow, +0.028 ns typical, +0.016 ns fast, in every mode | r25 sign-off |
+| TCK | 12.5 MHz | met in every mode and corner | r25 sign-off |
+| Scan shift | 25 MHz | met; eight chains of 1,234 to 1,235 flops, shifted on the final netlist; `scan_en` timed in shift mode (r24's query: +19.24 ns setup at slow, +0.25 ns hold at fast; not repeated on r25) | r25, `tests/scan` |
 | Pixel period (`pixel_cycles`) | ≤ 520 cycles | 482 | bench `+test=sustained` |
 | Filter update (`filter_latency_cycles`) | ≤ 400,000 cycles | 273,176 | bench `+test=sustained` |
-| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 52.9% routed | r24 |
-| Placed cells | about 31,000 (estimate) | 63,430 logic cells synthesized (flat, sign-off's count), 84,646 placed with tree, repair, diodes and the 1,365 spare and tie cells, see the specification, section 5 | r24 sign-off |
-| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.62 mV (0.55%), VSS 6.05 mV (0.50%) at the virus run's power (typical corner), so about 0.69% and 0.63% at 1.25 times; no hot spot | r24 sign-off |
-| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.287 of the limit, in the VSS TopMetal2 pin (45.85 mA); a cell's VDD followpin on Metal1 0.276, TopVia1 0.111; specification, section 8.6 | r24, `make current-density` |
-| Idle standard-cell power | ≤ 15% of sustained | 5.8% of sustained (6.66 of 115.42 mW, standard cells) | r24, `tests/power` |
-| Virus power | above sustained | 1.154 times sustained (133.18 of 115.42 mW, standard cells) | r24, `tests/power` |
-| DRC, LVS | clean | DRC: kit deck clean (590 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r24 sign-off |
-| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.1 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,460, and 315 tie cells (2.15% with them) | r24, floorplan check |
+| Outline | 3:2, 53% utilization; die area 5.90 to 6.07 mm², aspect 1.48 to 1.52 | die 3,016.32 × 2,010.96 µm (6.066 mm², aspect 1.500), core 2,955.84 × 1,950.48 µm, 53.3% routed | r25 |
+| Placed cells | about 31,000 (estimate) | 63,430 logic cells synthesized (flat, sign-off's count), 89,237 placed with tree, repair, 4,449 antenna diodes and the 1,365 spare and tie cells, see the specification, section 5 | r25 sign-off |
+| Static IR drop at 1.25 × virus power | ≤ 2% a rail (1.6% at virus power) | VDD 6.68 mV (0.56%), VSS 6.08 mV (0.51%) at the virus run's power (typical corner), so about 0.70% and 0.63% at 1.25 times; no hot spot | r25 sign-off |
+| Current density at 1.25 × virus power | within the kit's DC limits (technology LEF) | worst 0.310 of the limit, in a cell's VSS pin on Metal1; a VDD followpin 0.294, the VSS TopMetal2 pin 0.287 (45.89 mA); specification, section 8.6 | r25, `make current-density` |
+| Idle standard-cell power | ≤ 15% of sustained | 5.8% of sustained (6.67 of 115.53 mW, standard cells) | r25, `tests/power` |
+| Virus power | above sustained | 1.154 times sustained (133.30 of 115.53 mW, standard cells) | r25, `tests/power` |
+| DRC, LVS | clean | DRC: kit deck clean (590 rules); the kit's TopVia1, TopMetal1, TopVia2 and TopMetal2 tables with their recommended rules clean (TM2.bR among them); the strict antenna deck clean (0 markers of 31 rules); routing check clean; LVS clean; the kit's 272 extra rules were not run on this layout | r25 sign-off, `make layout-checks` |
+| Spare cells (ECO readiness) | every logic cell within 150 µm of a complete cluster; at most 2% of the synthesized logic cells | 105 clusters; greatest distance 145.1 µm from a logic cell, 146.5 µm from any row site; 1,050 spare cells, 1.65% of 63,460, and 315 tie cells (2.15% with them) | r25, floorplan check |
 
 ## Sign-off
 
-The sign-off run of run r24's `make signoff` (`signoff run
+The sign-off run of run r25's second `make signoff` (`signoff run
 signoff/htd.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF
 PASS with these results by check.
 
@@ -82,11 +89,11 @@ PASS with these results by check.
 | mutants | pass | 26 of 30 over all modules (85% needed), 16 of 20 in control logic (70% needed) |
 | gatesim | pass | every run on the synthesized and final netlists, from random and all-ones starts, 24 of 24 items |
 | placement, macros, grid, antenna, routing | pass | no routing marker, open or short |
-| power | pass | 175.7 mW in the virus window (typical corner), 100% of 276,752 pins annotated |
-| ir | pass | 0.55% on VDD, 0.50% on VSS (limit 1.6%) |
+| power | pass | 175.9 mW in the virus window (typical corner), 100% of 281,692 pins annotated |
+| ir | pass | 0.56% on VDD, 0.51% on VSS (limit 1.6%) |
 | drc, lvs | pass | kit deck clean (590 rules); 13 of 13 LVS items |
-| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.310 ns and hold +0.025 ns at worst |
-| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_lib.u_macro/A_DIN[44]` 0.553 ns against 0.595 ns, flop output `u_inv.notice_data[2]` 290.1 fF against 300 fF, fanout 6 against 8; every timed port meets a buffer |
+| slack, clocks, corners, parasitics, sdc, constrained, exceptions | pass | setup +0.237 ns and hold +0.016 ns at worst |
+| electrical | pass | 28 of 28; worst at slow: SRAM input slew `u_corr0.u_macro/A_DIN[11]` 0.494 ns against 0.595 ns, SRAM output `u_corr0.u_macro/A_DOUT[5]` 51.2 fF against 64 fF, fanout 7 against 8 (sign-off counts no diode); every timed port meets a buffer |
 | rebuilt | pass | 4 of 4: the committed abstract and timing models equal those built from this layout |
 | goals | pass | 6 of 6: `pixel_cycles` 482, `filter_latency_cycles` 273,176, die area 6,065,699 µm², `die_aspect` 1.4999 |
 | record | written | 22 figures |
@@ -96,37 +103,37 @@ sign-off report:
 
 | Mode | Corner | Setup | Worst setup path | Hold |
 |---|---|---|---|---|
-| func, mbist | slow | +0.310 | `u_inv.u_fma.s3_magnitude[42]` to `u_inv.u_fma.s4_sticky` | +0.042 |
-| func, mbist | typ | +1.957 | `out_ready` to `u_egress.idle` | +0.037 |
-| func, mbist | fast | +2.686 | `out_ready` to `u_egress.idle` | +0.025 |
-| shift | slow | +3.327 | `rst_n` to `u_corr.g_lane[3].u_lane.write_data[29]` | +0.042 |
-| shift | typ | +5.313 | `rst_n` to `u_inv.order[1]` | +0.037 |
-| shift | fast | +6.394 | as shift typ | +0.025 |
+| func, mbist | slow | +0.237 | `in_data[52]` to `u_ingest.in_ready` | +0.054 |
+| func, mbist | typ | +2.007 | `in_data[52]` to `u_ingest.in_ready` | +0.028 |
+| func, mbist | fast | +2.727 | `out_ready` to `u_egress.out_data[11]` | +0.016 |
+| shift | slow | +3.261 | `rst_n` to `u_inv.order[3]` | +0.054 |
+| shift | typ | +5.213 | `rst_n` to `u_inv.order[1]` | +0.028 |
+| shift | fast | +6.305 | as shift typ | +0.016 |
 
-TNS is 0 in every mode and corner. The worst hold path at the slow corner
-ends at an SRAM data input, `u_corr2.u_macro` from
-`u_corr.g_lane[2].u_lane.write_data[22]`, and at the typical and fast
-corners at `u_inv0.u_macro` from `u_inv.inv_wdata[15]`. The shift mode's
-setup paths from `rst_n` are bounded by the 8.333 ns reset exception.
-`scan_en`, timed in shift mode, has +19.24 ns of setup slack at the slow
-corner and +0.25 ns of hold slack at the fast corner (an OpenSTA query of
-the final database with the sign-off parasitics, runs/r24_mbist_access.rst,
-section 5).
+TNS is 0 in every mode and corner. The worst setup path at the slow corner
+starts at an input port, whose 3.3 ns input budget it carries, and passes a
+hold delay cell (`hold35639`, 0.665 ns) ahead of the ingest logic; the
+FMA's stage 3 to 4, r24's worst path, is no longer first. The worst hold
+path ends at an SRAM address input, `u_inv0.u_macro/A_ADDR[4]` from
+`u_inv.inv_addr[4]`, at every corner. The shift mode's setup paths from
+`rst_n` are bounded by the 8.333 ns reset exception.
 
 The project's own checks ran on the same final netlist and layout, in
-run r24's `make signoff`, except where the row names another run.
+run r25's second `make signoff`, except where the row names another run.
 
 | Check | Command | Result |
 |---|---|---|
 | Scan shift and capture through every chain | `make -C tests/scan check` | pass: 8 chains of 1,234 to 1,235 flops, two captures; 105 spare flip-flops off the chains with their clock tied |
 | MBIST on good and faulted SRAM models | `make -C tests/mbist check` | pass: 5 runs; all 15 macros clean twice, the inverted compare fails all 15, a stuck-at-1 (macro 13, word 333, bit 11) and a stuck-at-0 (macro 0, word 77, bit 5) found |
 | Four-state reset (Icarus) | `make -C tests/reset check` | pass: 1,091 cycles checked, 0 unknown, `in_ready` high 516 edges after each release (with `in_valid` offered), IDCODE 0x14854001 read at power-on |
-| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 99.9% of the pins annotated |
-| Utilization, floorplan and spare clusters | floorplan check on the final database | 52.9% (53 ± 3% allowed), 105 complete clusters, 145.1 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
+| Idle, sustained and virus standard-cell power | `make -C tests/power check` | pass: idle 5.8% of sustained, virus 1.154 times sustained, 98.4% of the pins annotated (the diodes' pins are not) |
+| Utilization, floorplan and spare clusters | floorplan check on the final database | 53.3% (53 ± 3% allowed), 105 complete clusters, 145.1 µm from a logic cell and 146.5 µm from a row site at most, floorplan targets met |
 | Access points of spare and revision pins | `make check-spare-access` | pass: 3,586 pins of 1,365 spare and 16 revision cells, 1,163 of them open |
-| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r24_ir.png`: worst VDD 6.62 mV at (694, 798) µm, VSS 6.05 mV at (548, 794) µm, no region over the 19.2 mV criterion |
-| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.287 of the limit (the VSS TopMetal2 pin), 0.276 in a cell's VDD followpin on Metal1, pins carry 146.42 mA against 146.67 mA from the power |
-| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd`, and every signal pin of each timing model but `test_mode` and `scan_out` has an arc (116 pins); `make check-views-fault` plants a lost pin and a `scan_en` without arcs |
+| Kit top-metal rules with the recommended rules | `make top-metal-drc` | pass: 0 markers of 13 rules (TV1, TM1, TV2, TM2, TM2.bR among them); `make top-metal-drc-wrong`, a TopMetal2 line 2 µm beside the ring, gives one TM2.bR marker |
+| Strict antenna deck | `make antenna-strict` | pass: 0 markers of 31 rules, SRAM wire and gates counted; `make antenna-strict-wrong`, the same GDS without its 4,449 diodes, gives 635 markers, up to 569.5 on Metal4 under `u_inv2.u_macro` (about half an hour each) |
+| IR map | `scripts/ir_map.py` on the sign-off output | `runs/img/r25_ir.png`: worst VDD 6.68 mV at (539, 798) µm, VSS 6.08 mV at (548, 794) µm, no region over the 19.2 mV criterion |
+| Current density at 1.25 times the virus | `make current-density` on the sign-off IR output | pass: worst 0.310 of the limit (a cell's VSS pin on Metal1), 0.294 in a VDD followpin, 0.287 in the VSS TopMetal2 pin; pins carry 146.54 mA (VDD) and 146.55 mA (VSS) against 146.67 mA from the power; `make current-density-wrong` passed at 13:26 UTC, once its planted ring was moved to r25's |
+| Hand-off views | `make check-views` | pass: all 13 views load and match the ports of `htd`, and every signal pin of each timing model but `test_mode` and `scan_out` has an arc (116 pins); `make check-views-fault` plants a lost pin and a `scan_en` without arcs (not run on r25) |
 | LIB sample converter, all 65,536 samples | `make -C tests/conv check` | pass: every value equals the model's conversion (in CI) |
 | FMA near the ends of the exponent range | `make -C tests/fma check` | pass: 200,000 vectors equal the model's FMA (in CI) |
 | Equivalence of RTL changes | `make -C tests/equiv check` | pass: FMA stage 5 (9,686 points), the elimination test (14,915), the ID register (666) and the IDCODE equal the earlier RTL (in CI) |
@@ -135,6 +142,40 @@ run r24's `make signoff`, except where the row names another run.
 
 Each own check has a `check-wrong` target (the floorplan check a fault
 case in `make`) that plants a bad input and passes only when the check fails.
+
+## Run r25
+
+Run r25 adds antenna diodes at the SRAMs' pins and sets the supply rings
+5 µm apart (runs/r25_antenna_rings.rst). The table gives its runs, all on
+12 threads in one checkout.
+
+| Run | Commit | Verdict |
+|---|---|---|
+| r25a: `make signoff` from an empty build folder, from 08:44 UTC | d687adb | stopped in the repair stage: both passes dropped their round (setup -0.184 ns once routed, after `repair_design` split nets counting their diodes), leaving hold at -0.145 ns |
+| r25b: the repair stage again, from 10:31 UTC | bd8cbef | stopped: with every diode off its net for `repair_design`, hold was repaired on estimates and read -0.119 ns once routed |
+| r25, first pass: the repair stage again, then views, sign-off and own checks, 11:05 to 12:44 UTC (sign-off run 12:13 to 12:41) | 1925671 | SIGNOFF FAIL: 29 passed; rebuilt failed (0 of 4), since the committed views were r24's; the new views committed in 165a051; stopped during the power test |
+| r25: `make signoff` in the same build folder, 12:44 to 13:25 UTC | 96b1317 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to the first pass's; own and layout checks passed, and every planted failure failed but `current-density-wrong`, whose case named r24's ring (passed at 13:26 once moved) |
+
+The table compares run r25 with run r24.
+
+| Figure | Run r24 | Run r25 |
+|---|---|---|
+| Setup at slow / typical / fast, func | +0.310 / +1.957 / +2.686 ns | +0.237 / +2.007 / +2.727 ns |
+| Hold at slow / typical / fast | +0.042 / +0.037 / +0.025 ns | +0.054 / +0.028 / +0.016 ns |
+| Logic cells / placed cells | 63,430 / 84,646 | 63,430 / 89,237 |
+| Antenna diodes | not counted | 4,449 (4,246 at the SRAMs' pins) |
+| Cell area / utilization | 1,369,094 µm² / 52.9% | 1,395,373 µm² / 53.3% |
+| Power in the virus window | 175.7 mW | 175.9 mW |
+| IR drop VDD / VSS | 6.62 / 6.05 mV | 6.68 / 6.08 mV |
+| Current density, worst | 0.287 | 0.310 |
+| Strict antenna deck, markers | not run (4 nets reported, up to 261) | 0 |
+| TM2.bR markers | 2 reported | 0 |
+| Global routing overflow | 0 | 0 |
+
+![Antenna diodes in front of INV2's pins](runs/img/r25_diodes.png)
+
+The picture (`make diode-image`) shows INV2's south edge at the top, its
+10 µm halo, and the flow's diodes (highlighted) in the first row below it.
 
 ## Run r24
 
@@ -366,6 +407,7 @@ ImageMagick's `convert`.
 | `make finish` | scan stitching, clock tree, hot-spot repair, global and detailed routing, filler and GDS |
 | `make eco` | up to two rounds of electrical, setup and hold repair on the routed database's extracted parasitics, each with a fresh detailed route (a round that finds no miss keeps its input, and one whose routed TNS is worse than its input's is dropped), then the final report and GDS (`flow/eco.tcl`) |
 | `make final-image` | picture of the final layout |
+| `make diode-image` | the antenna diodes in front of INV2's pins, highlighted, on the final layout |
 | `make signoff` | all of the above, then the hand-off views and the whole sign-off run (`--record`) beside the project's own checks, the views check and the picture, then the IR map (1 h 40 min from an empty folder on 12 threads of a 15-core machine, run r17; 1 h 46 min in r18; 1 h 49 min in r20, beside a 4-thread flow run) |
 | `signoff run signoff/htd_extra_drc.toml --only drc -D results=FOLDER --out FOLDER` | the kit's extra DRC rules on a final GDS, in a folder of its own (6 h 24 min on this die in run r20, most of it in LU.c and LU.c1) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC by mode |
@@ -455,23 +497,46 @@ passes. The points below are open outside it.
   kept in the tree, outside `make signoff` and CI, and were not run on the
   present layout.
 - The kit's extra DRC rules and the density rules were not run on the GDS
-  of release 1.5, run r23 or run r24, and dynamic IR drop was not analysed.
+  of release 1.5 or of runs r23 to r25, and dynamic IR drop was not
+  analysed. Of the kit's recommended rules, only those of its TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 tables run (`make top-metal-drc`, run
+  r25), where run r24's ring spacing broke TM2.bR.
+- The strict antenna deck (`make antenna-strict`) reports gate shapes, not
+  nets; a marker is named by the SRAM under it, or by its place alone. Its
+  planted case takes out every diode at once, not one.
+- The kit deck's TM2.bR marks a narrow line beside a wide one, but gave no
+  marker for two lines both wider than 5 µm standing 2 µm apart in a layout
+  drawn for the purpose, though it marked run r24's ring sides; the cause
+  was not found, and the planted case therefore adds a 3 µm line.
+- The repair stage still counts diodes against the fanout limit on nets
+  that stay within it with them; only nets over it lose their diodes for
+  `repair_design` (runs/r25_antenna_rings.rst, section 2).
+- Run r25's database was built once: its layout stages ran from an empty
+  folder for commit d687adb, and its repair stage for commit 1925671; no
+  from-empty rebuild with the committed views, and no `--release` run, was
+  made.
 - Run r23's sign-off read +0.119 ns of slow-corner setup where
   its repair stage had read +0.249 ns; that difference was not analysed. In
-  run r24 both read +0.310 ns.
+  run r24 both read +0.310 ns; in run r25 the repair stage read +0.325 ns
+  (the FMA, which sign-off also reads at +0.325 ns) and sign-off +0.237 ns
+  on an input-port path, which the repair stage times with three corners in
+  one session.
 - Read per µm² of cut area instead of per cut, the worst via (Via4 onto a
-  macro pin) would reach 1.017 of the kit's value on r24 (1.025 on r23, 1.232 on r21b and
+  macro pin) would reach 1.015 of the kit's value on r25 (1.017 on r24, 1.025 on r23, 1.232 on r21b and
   r21c, 1.080 on r20); the
   kit's layout-rule document was not read to settle the reading
   (specification, section 8.6).
-- The slow-corner setup margin is 0.310 ns, on the FMA's stage 3 to 4
-  (`u_inv.u_fma.s3_magnitude[42]` to `u_inv.u_fma.s4_sticky`). On the placed design the FMA's
-  stage-3 add and subtracts (76 bits, the borrow selecting the result) came
-  within 0.15 ns of the limit (+0.046 ns, ideal clocks), and read +0.437 ns
-  on the final database; that stage was not changed and is the next
-  candidate for a prefix tree kept through synthesis
-  (runs/r18_lib_paths.rst, section 4). Hold is +0.025 ns at the
-  fast corner and +0.042 ns at the slow one, at an SRAM data input.
+- The slow-corner setup margin is 0.237 ns, on input-port paths into
+  ingest (`in_data[52]` to `u_ingest.in_ready`, with the port's 3.3 ns
+  budget and a 0.665 ns hold delay cell at the port); inside the block the
+  FMA's stage 2 to 3 is first (`u_inv.u_fma.s2_c_window[24]` to
+  `u_inv.u_fma.s3_magnitude[41]`, +0.325 ns). On the placed design the
+  FMA's stage-3 add and subtracts (76 bits, the borrow selecting the
+  result) came within 0.15 ns of the limit (+0.046 ns, ideal clocks); that
+  stage was not changed and is the next candidate for a prefix tree kept
+  through synthesis (runs/r18_lib_paths.rst, section 4). Hold is
+  +0.016 ns at the fast corner and +0.054 ns at the slow one, at an SRAM
+  address input.
 - The weak-driver slew target of the repair stage (0.4 ns) was set in run
   r16 for the zero-flag paths, which no longer exist. It is kept on run
   r18's reading: it took five drivers of 0.41 to 0.59 ns on the paths with

@@ -269,17 +269,15 @@ proc repair_clock_slew {} {
 # -----------------------------------------------------------------------------
 
 # The resizer counts an antenna diode's pin as a load against the kit's
-# fanout limit of 8, which sign-off counts without diodes. With the diodes of
-# the router's antenna repair, repair_design split nets of five real loads
-# and drove the split part with an sg13g2_buf_1 on a long wire, estimated
-# from placement until the next extraction (run r25's first attempt: 1.28 ns
-# on that buffer, -0.184 ns once routed, on an MBIST compare path). So on
-# each net over the limit with its diodes counted, the diodes are taken off
-# for repair_design, and each is then joined to the net that the input next
-# to it is on by then, the one it protects. Only those nets: a net whose
-# pins change loses its extracted parasitics to the placement estimate, and
-# taking the diodes off every net (the second attempt) left hold at two SRAM
-# data inputs repaired on estimates, -0.119 ns once routed.
+# fanout limit of 8, which sign-off counts without diodes. On a net over the
+# limit only with its diodes counted, repair_design would split the loads
+# and drive part of them from a small buffer on a long wire, whose delay
+# stays estimated from placement until the next extraction. So on each net
+# over the limit with its diodes counted, the diodes are taken off for
+# repair_design, and each is then joined to the net that the input next to
+# it is on by then, the one it protects. Only those nets: a net whose pins
+# change loses its extracted parasitics to the placement estimate, and the
+# setup and hold repair that follows would judge it on estimates.
 
 proc detach_diodes {} {
   set detached {}

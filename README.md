@@ -42,7 +42,11 @@ inputs changed). Every figure of that first pass's sign-off run equals the
 second's. Its `current-density-wrong` target failed, since its planted case
 still named r24's ring; with the case moved to the new ring
 (`make current-density-wrong`, 13:26 UTC) it passes. No from-empty rebuild
-with the new views was run, and no `--release` run. Release 1.5 (tag
+with the new views was run, and no `--release` run. Later commits change
+the documents, the planted case of `make current-density-wrong`, picture
+targets and comments of `flow/eco.tcl`, none of which the layout reads;
+the comment change makes the repair stage's stamp, and so the stage, run
+again in a build folder of r25. Release 1.5 (tag
 `v1.5`) is described below. `make revision-eco` (run r22) ran at commit
 7a59d44 on release 1.5's database and is outside `make signoff` and CI.
 

@@ -233,6 +233,6 @@ pins, in the first row below its halo.
 - The repair stage's fanout count still takes in the diodes on nets that
   stay within the limit with them; only nets over it lose their diodes for
   ``repair_design``.
-- A from-empty rebuild with the committed views was not run in this
-  session: the database of r25 is r25a's up to the repair stage, and the
-  repair stage's two passes were run once.
+- No from-empty rebuild with the committed views was run: the database of
+  r25 is r25a's up to the repair stage, and the repair stage's two passes
+  ran once. No ``--release`` run was made on it.

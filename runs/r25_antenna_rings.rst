@@ -132,6 +132,13 @@ nothing and the target stopped. With the line moved to r25's ring (the Makefile
 change committed with this record) ``make current-density-wrong`` passed on the same output at
 13:26 UTC.
 
+``signoff run signoff/htd.toml --release -j 6 --out build/release/htd`` on
+the same database, at commit c4eb89a, 13:32 to 14:01 UTC, gave::
+
+   SIGNOFF PASS htd: 31 passed; not applicable: frozen, levels, faults
+
+with rebuilt 4 of 4 and record 24 of 24.
+
 The table compares r25 with r24. Setup and hold are sign-off's figures in
 func mode; shift mode reads the same hold.
 
@@ -235,4 +242,4 @@ pins, in the first row below its halo.
   ``repair_design``.
 - No from-empty rebuild with the committed views was run: the database of
   r25 is r25a's up to the repair stage, and the repair stage's two passes
-  ran once. No ``--release`` run was made on it.
+  ran once.

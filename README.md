@@ -41,8 +41,11 @@ repair stage ran again at 11:05 for commit 1925671, the only stage whose
 inputs changed). Every figure of that first pass's sign-off run equals the
 second's. Its `current-density-wrong` target failed, since its planted case
 still named r24's ring; with the case moved to the new ring
-(`make current-density-wrong`, 13:26 UTC) it passes. No from-empty rebuild
-with the new views was run, and no `--release` run. Later commits change
+(`make current-density-wrong`, 13:26 UTC) it passes. `signoff run
+signoff/htd.toml --release -j 6 --out build/release/htd` on the same
+database, at commit c4eb89a, 13:32 to 14:01 UTC, gave SIGNOFF PASS (31
+passed, among them rebuilt 4 of 4 and record 24 of 24). No from-empty
+rebuild with the new views was run. Later commits change
 the documents, the planted case of `make current-density-wrong`, picture
 targets and comments of `flow/eco.tcl`, none of which the layout reads;
 the comment change makes the repair stage's stamp, and so the stage, run
@@ -158,6 +161,7 @@ Run r25 adds antenna diodes at the SRAMs' pins and sets the supply rings
 | r25a: `make signoff` from an empty build folder, from 08:44 UTC | d687adb | stopped in the repair stage: both passes dropped their round (setup -0.184 ns once routed, after `repair_design` split nets counting their diodes), leaving hold at -0.145 ns |
 | r25b: the repair stage again, from 10:31 UTC | bd8cbef | stopped: with every diode off its net for `repair_design`, hold was repaired on estimates and read -0.119 ns once routed |
 | r25, first pass: the repair stage again, then views, sign-off and own checks, 11:05 to 12:44 UTC (sign-off run 12:13 to 12:41) | 1925671 | SIGNOFF FAIL: 29 passed; rebuilt failed (0 of 4), since the committed views were r24's; the new views committed in 165a051; stopped during the power test |
+| r25: `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database, 13:32 to 14:01 UTC | c4eb89a | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 | r25: `make signoff` in the same build folder, 12:44 to 13:25 UTC | 96b1317 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to the first pass's; own and layout checks passed, and every planted failure failed but `current-density-wrong`, whose case named r24's ring (passed at 13:26 once moved) |
 
 The table compares run r25 with run r24.
@@ -517,8 +521,7 @@ passes. The points below are open outside it.
   `repair_design` (runs/r25_antenna_rings.rst, section 2).
 - Run r25's database was built once: its layout stages ran from an empty
   folder for commit d687adb, and its repair stage for commit 1925671; no
-  from-empty rebuild with the committed views, and no `--release` run, was
-  made.
+  from-empty rebuild with the committed views was made.
 - Run r23's sign-off read +0.119 ns of slow-corner setup where
   its repair stage had read +0.249 ns; that difference was not analysed. In
   run r24 both read +0.310 ns; in run r25 the repair stage read +0.325 ns

@@ -161,8 +161,8 @@ Run r25 adds antenna diodes at the SRAMs' pins and sets the supply rings
 | r25a: `make signoff` from an empty build folder, from 08:44 UTC | d687adb | stopped in the repair stage: both passes dropped their round (setup -0.184 ns once routed, after `repair_design` split nets counting their diodes), leaving hold at -0.145 ns |
 | r25b: the repair stage again, from 10:31 UTC | bd8cbef | stopped: with every diode off its net for `repair_design`, hold was repaired on estimates and read -0.119 ns once routed |
 | r25, first pass: the repair stage again, then views, sign-off and own checks, 11:05 to 12:44 UTC (sign-off run 12:13 to 12:41) | 1925671 | SIGNOFF FAIL: 29 passed; rebuilt failed (0 of 4), since the committed views were r24's; the new views committed in 165a051; stopped during the power test |
-| r25: `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database, 13:32 to 14:01 UTC | c4eb89a | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 | r25: `make signoff` in the same build folder, 12:44 to 13:25 UTC | 96b1317 | SIGNOFF PASS: 30 passed, among them rebuilt (4 of 4); not applicable: frozen, levels, faults, record; every figure equal to the first pass's; own and layout checks passed, and every planted failure failed but `current-density-wrong`, whose case named r24's ring (passed at 13:26 once moved) |
+| r25: `signoff run signoff/htd.toml --release -j 6 --out build/release/htd`, on the same database, 13:32 to 14:01 UTC | c4eb89a | SIGNOFF PASS: 31 passed, among them rebuilt (4 of 4) and record (24 of 24); not applicable: frozen, levels, faults |
 
 The table compares run r25 with run r24.
 
